@@ -1,5 +1,4 @@
 # Lane stage slack report
-# Run from the project root: INPUT_DB=build/flow/3_3_place.odb openroad -exit scripts/lane_stage_slack.tcl
 source flow/common.tcl
 load_stage
 load_timing ss

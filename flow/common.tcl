@@ -1,0 +1,113 @@
+# Shared stage setup
+
+foreach {name value} [list PROJECT_ROOT [pwd] FLOW_BUILD [pwd]/build/flow THREADS 8 STAGE report] {
+  if {![info exists ::env($name)]} { set ::env($name) $value }
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+set stage_start [clock seconds]
+
+# SRAM masters and their instances in the design
+set sram_masters {fakeram7_64x256 fakeram_256x128}
+set sram_instances {
+  IN0 u_ingress.u_ingress_ram_lo.u_macro fakeram_256x128
+  IN1 u_ingress.u_ingress_ram_hi.u_macro fakeram_256x128
+  ST0 u_stack.u_stack_ram0.u_macro fakeram7_64x256
+  ST1 u_stack.u_stack_ram1.u_macro fakeram7_64x256
+  ST2 u_stack.u_stack_ram2.u_macro fakeram7_64x256
+  ST3 u_stack.u_stack_ram3.u_macro fakeram7_64x256
+  DF u_stack.u_defaults_ram.u_macro fakeram7_64x256
+  EG u_egress.u_egress_ram.u_macro fakeram7_64x256
+}
+
+# Floorplan targets
+set core_utilization 0.53
+set aspect_ratio 1.6
+set core_margin 1.08
+set macro_halo 2.0
+set channel_width 15.12
+set scan_chains 16
+set signal_layers {M1 M7}
+
+# Cells the tools must not pick
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Load the database of the previous stage
+proc load_stage {} {
+  read_db $::env(INPUT_DB)
+  puts "stage $::env(STAGE): read $::env(INPUT_DB)"
+}
+
+# Read Liberty for each corner (ss, ff) and the functional constraints
+proc load_timing {corners} {
+  set libs $::platform/lib/NLDM
+  set names {ss SS ff FF}
+  set ::corners $corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get $names $corner]
+    foreach vt {LVT SLVT} {
+      foreach file [glob $libs/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*] {
+        if {[string match *FAKE* $file]} continue
+        read_liberty -corner $corner $file
+      }
+    }
+    foreach master $::sram_masters {
+      read_liberty -corner $corner $libs/$master.lib
+    }
+  }
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use_cells
+  read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+}
+
+# Fail on unclocked registers, undelayed ports, and once the chains are stitched on unconstrained endpoints
+proc check_constraints {{stitched 1}} {
+  set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
+  if {$stitched} {
+    lappend checks -unconstrained_endpoints
+  }
+  utl::redirectStringBegin
+  check_setup -verbose {*}$checks
+  set findings [utl::redirectStringEnd]
+  puts $findings
+  if {[regexp {There (are|is) [0-9]+} $findings]} {
+    error "constraints: [join [regexp -all -inline -line {^Warning: There.*$} $findings] {, }]"
+  }
+  puts "stage $::env(STAGE): constraints reach every port and [expr {$stitched ? {endpoint} : {clock pin}}]"
+}
+
+# Print worst slacks at each loaded corner
+proc report_slack {} {
+  foreach corner $::corners {
+    set wns [sta::worst_slack -max -corner $corner]
+    set tns [sta::total_negative_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts [format "stage %s: corner %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" \
+      $::env(STAGE) $corner $wns $tns $hold]
+  }
+}
+
+# Connect supplies of new cells, fail on any left off, and write this stage's database
+proc save_stage {} {
+  set block [ord::get_db_block]
+  if {[$block findNet VDD] ne "NULL"} {
+    global_connect
+    set unconnected 0
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          if {$unconnected < 5} { puts "stage $::env(STAGE): [$inst getName]/[[$iterm getMTerm] getName] unconnected" }
+          incr unconnected
+        }
+      }
+    }
+    if {$unconnected > 0} {
+      error "$unconnected supply pins unconnected"
+    }
+  }
+  set path $::build/$::env(STAGE).odb
+  write_db $path
+  puts "stage $::env(STAGE): wrote $path in [expr {[clock seconds] - $::stage_start}] s"
+}

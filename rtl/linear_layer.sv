@@ -1,0 +1,627 @@
+// Linear layer and state registers
+
+module linear_layer #(
+  parameter int LANES = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+
+  input  logic                   perm_start_valid,
+  input  logic [1:0]             perm_start_context,
+  // Bit 31 of every element lane is zero and unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0]           perm_start_left,
+  input  logic [255:0]           perm_start_right,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [LANES-1:0]       result_valid,
+  input  logic [LANES-1:0][30:0] result_value,
+  input  logic [LANES-1:0][1:0]  result_context,
+  input  logic [LANES-1:0][3:0]  result_element,
+
+  input  logic [LANES-1:0]       select_valid,
+  input  logic [LANES-1:0][1:0]  select_context,
+  input  logic [LANES-1:0][3:0]  select_element,
+  input  logic [LANES-1:0]       select_forward,
+  output logic [LANES-1:0][30:0] issue_operand,
+
+  input  logic                   first_valid,
+  input  logic [1:0]             first_context,
+  input  logic                   first_internal,
+  input  logic [15:0]            first_bypass,
+  input  logic                   first_on_time,
+  input  logic                   first_final,
+
+  output logic [255:0]           perm_done_digest
+);
+
+  localparam logic [63:0] MODULUS = 64'h7F00_0001;
+
+  // Every row is non-negative and no wider than the sum it belongs to, so
+  // the top bits of narrow rows are known zero and drop out in synthesis.
+  typedef logic [36:0] row_t;
+
+  typedef struct packed {
+    row_t sum;
+    row_t carry;
+  } pair_t;
+
+  // Add three rows into a sum row and a carry row
+  function automatic pair_t add3(input row_t a, input row_t b, input row_t c);
+    pair_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  function automatic pair_t add4(input row_t a, input row_t b, input row_t c, input row_t d);
+    pair_t first;
+    first = add3(a, b, c);
+    return add3(first.sum, first.carry, d);
+  endfunction
+
+  // Internal diagonal as rows: kind, shift and the offset that the rows carry
+  localparam int KIND_NONE = 0;
+  localparam int KIND_POWER = 1;
+  localparam int KIND_TRIPLE = 2;
+  localparam int KIND_NEGATIVE_POWER = 3;
+  localparam int KIND_NEGATIVE_TRIPLE = 4;
+  localparam int KIND_INVERSE = 5;
+  localparam int KIND_NEGATIVE_INVERSE = 6;
+
+  function automatic int diagonal_kind(input int element);
+    case (element)
+      1, 2, 5: return KIND_POWER;
+      4: return KIND_TRIPLE;
+      8: return KIND_NEGATIVE_POWER;
+      7: return KIND_NEGATIVE_TRIPLE;
+      3, 9, 10, 11: return KIND_INVERSE;
+      6, 12, 13, 14, 15: return KIND_NEGATIVE_INVERSE;
+      default: return KIND_NONE;
+    endcase
+  endfunction
+
+  function automatic int diagonal_shift(input int element);
+    case (element)
+      2, 3, 6: return 1;
+      5, 8: return 2;
+      10, 13: return 3;
+      14: return 4;
+      9, 12: return 8;
+      11, 15: return 24;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Constant that cancels the offset of the diagonal rows, mod p
+  function automatic logic [30:0] diagonal_constant(input int element);
+    int          shift;
+    logic [63:0] offset;
+    shift = diagonal_shift(element);
+    case (diagonal_kind(element))
+      KIND_NEGATIVE_POWER: offset = (64'd1 << (31 + shift)) - 64'd1;
+      KIND_NEGATIVE_TRIPLE: offset = (64'd1 << 32) + (64'd1 << 31) - 64'd2;
+      KIND_INVERSE: offset = (64'd1 << 31) - (64'd1 << (31 - shift));
+      KIND_NEGATIVE_INVERSE: offset = (64'd1 << (31 - shift)) + (64'd1 << 24) - 64'd2;
+      default: offset = 64'd0;
+    endcase
+    offset = offset % MODULUS;
+    return (offset == 64'd0) ? 31'd0 : 31'(MODULUS - offset);
+  endfunction
+
+  // Matrix pipeline tokens: stage k holds the first half of the token in
+  // slot k and the second half of the token in slot k + 1.
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] context_index;
+    logic       internal;
+    logic       on_time;
+    logic       final_round;
+  } token_t;
+
+  token_t token [1:6];
+
+  assign token[1] = '{valid: first_valid, context_index: first_context, internal: first_internal,
+                      on_time: first_on_time, final_round: first_final};
+
+  for (genvar slot = 2; slot <= 6; slot++) begin : gen_token
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        token[slot] <= '0;
+      end else begin
+        token[slot] <= token[slot-1];
+      end
+    end
+  end
+
+  // Stage activity and halves
+  logic       second_active;
+  logic       second_upper;
+  logic       second_internal;
+  logic       third_active;
+  logic       fourth_active;
+  logic       fourth_internal;
+  logic       fifth_lower;
+  logic       fifth_upper;
+
+  assign second_active = token[2].valid || token[3].valid;
+  assign second_upper = !token[2].valid;
+  assign second_internal = token[2].valid ? token[2].internal : token[3].internal;
+  assign third_active = token[3].valid || token[4].valid;
+  assign fourth_active = token[4].valid || token[5].valid;
+  assign fourth_internal = token[4].valid ? token[4].internal : token[5].internal;
+  assign fifth_lower = token[5].valid && token[5].internal;
+  assign fifth_upper = token[6].valid && token[6].internal;
+
+  // Write-back buses: elements 0 to 7 and 8 to 15
+  logic        lower_write;
+  logic [1:0]  lower_context;
+  logic        upper_write;
+  logic [1:0]  upper_context;
+  logic [30:0] reduced [8];
+  logic [30:0] finished [8];
+  logic [30:0] lower_data [8];
+  logic [30:0] upper_data [8];
+
+  assign lower_write = (token[4].valid && !token[4].internal) || fifth_lower;
+  assign lower_context = fifth_lower ? token[5].context_index : token[4].context_index;
+  assign upper_write = (token[5].valid && !token[5].internal) || fifth_upper;
+  assign upper_context = fifth_upper ? token[6].context_index : token[5].context_index;
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_bus
+    assign lower_data[unit] = fifth_lower ? finished[unit] : reduced[unit];
+    assign upper_data[unit] = fifth_upper ? finished[unit] : reduced[unit];
+  end
+
+  // Unpack the start state
+  logic [30:0] start_state [16];
+
+  for (genvar element = 0; element < 8; element++) begin : gen_start
+    assign start_state[element] = perm_start_left[32*element +: 31];
+    assign start_state[element + 8] = perm_start_right[32*element +: 31];
+  end
+
+  // State registers
+  logic [30:0] state [4][16];
+
+  for (genvar c = 0; c < 4; c++) begin : gen_context
+    logic start_write;
+    logic lower_matrix;
+    logic upper_matrix;
+
+    assign start_write = perm_start_valid && (perm_start_context == 2'(c));
+    assign lower_matrix = lower_write && (lower_context == 2'(c));
+    assign upper_matrix = upper_write && (upper_context == 2'(c));
+
+    for (genvar element = 0; element < 16; element++) begin : gen_element
+      localparam int LANE = element % LANES;
+
+      logic        lane_write;
+      logic        matrix_write;
+      logic        enable;
+      logic        gated_clock;
+      logic [30:0] matrix_value;
+      logic [30:0] value;
+
+      assign lane_write = result_valid[LANE] && (result_context[LANE] == 2'(c)) && (result_element[LANE] == 4'(element));
+      assign matrix_write = (element < 8) ? lower_matrix : upper_matrix;
+      assign enable = lane_write || matrix_write || start_write;
+      assign matrix_value = (element < 8) ? lower_data[element % 8] : upper_data[element % 8];
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (enable),
+        .test_enable(test_mode),
+        .gated_clk  (gated_clock)
+      );
+
+      // Matrix results win over a lane result for the same element
+      always_ff @(posedge gated_clock) begin
+        if (matrix_write) begin
+          value <= matrix_value;
+        end else if (start_write) begin
+          value <= start_state[element];
+        end else begin
+          value <= result_value[LANE];
+        end
+      end
+
+      assign state[c][element] = value;
+    end
+  end
+
+  // Operand registers of the lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_operand
+    logic [30:0] operand;
+    logic [30:0] operand_q;
+
+    always_comb begin
+      operand = '0;
+      for (int c = 0; c < 4; c++) begin
+        for (int element = lane; element < 16; element += LANES) begin
+          if (select_valid[lane] && !select_forward[lane] && (select_context[lane] == 2'(c)) && (select_element[lane] == 4'(element))) begin
+            operand = operand | state[c][element];
+          end
+        end
+      end
+      if (select_forward[lane]) begin
+        operand = lower_data[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      operand_q <= operand;
+    end
+
+    assign issue_operand[lane] = operand_q;
+  end
+
+  // Select the matrix inputs. Element 0 stays out of an internal round,
+  // since it is in the lane.
+  logic [30:0] x [16];
+
+  for (genvar element = 0; element < 16; element++) begin : gen_input
+    localparam int LANE = element % LANES;
+
+    logic [30:0] stored;
+
+    always_comb begin
+      stored = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (first_context == 2'(c)) begin
+          stored = stored | state[c][element];
+        end
+      end
+    end
+
+    always_comb begin
+      if (element == 0 && first_internal) begin
+        x[element] = '0;
+      end else if (first_bypass[element]) begin
+        x[element] = result_value[LANE];
+      end else begin
+        x[element] = stored;
+      end
+    end
+  end
+
+  // Column, block and total sums
+  pair_t column [4];
+  pair_t block [4];
+  pair_t column_term [4];
+  pair_t total;
+
+  for (genvar index = 0; index < 4; index++) begin : gen_sums
+    assign column[index] = add4(row_t'(x[index]), row_t'(x[index + 4]), row_t'(x[index + 8]), row_t'(x[index + 12]));
+    assign block[index] = add4(row_t'(x[4*index]), row_t'(x[4*index + 1]), row_t'(x[4*index + 2]), row_t'(x[4*index + 3]));
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : gen_column_term
+    localparam int NEXT = (index + 1) % 4;
+
+    assign column_term[index] = add4(column[index].sum, column[index].carry, column[NEXT].sum << 1, column[NEXT].carry << 1);
+  end
+
+  pair_t total_first [2];
+  pair_t total_second;
+
+  assign total_first[0] = add3(column[0].sum, column[0].carry, column[1].sum);
+  assign total_first[1] = add3(column[1].carry, column[2].sum, column[2].carry);
+  assign total_second = add4(total_first[0].sum, total_first[0].carry, total_first[1].sum, total_first[1].carry);
+  assign total = add4(total_second.sum, total_second.carry, column[3].sum, column[3].carry);
+
+  // First stage register, held for both halves
+  logic        first_clock;
+  logic [30:0] held_x [16];
+  pair_t       held_block [4];
+  pair_t       held_column_term [4];
+  pair_t       held_total;
+
+  clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (first_valid),
+    .test_enable(test_mode),
+    .gated_clk  (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    held_x <= x;
+    held_block <= block;
+    held_column_term <= column_term;
+    held_total <= total;
+  end
+
+  // Second stage: per half, the block terms of its two blocks. An internal
+  // round uses the total alone.
+  pair_t block_term [2];
+
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_block_term
+    row_t block_sum;
+    row_t block_carry;
+
+    assign block_sum = second_internal ? '0 : (second_upper ? held_block[slot + 2].sum : held_block[slot].sum);
+    assign block_carry = second_internal ? '0 : (second_upper ? held_block[slot + 2].carry : held_block[slot].carry);
+    assign block_term[slot] = add4(held_total.sum, held_total.carry, block_sum, block_carry);
+  end
+
+  // Second stage: reduce each element of the half to two rows
+  logic [30:0] half_x [8];
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_half_x
+    assign half_x[unit] = second_upper ? held_x[unit + 8] : held_x[unit];
+  end
+
+  pair_t compressed [8];
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_compress
+    localparam int COLUMN = unit % 4;
+    localparam int NEIGHBOUR = 4 * (unit / 4) + (COLUMN + 1) % 4;
+
+    row_t diagonal_first [2];
+    row_t diagonal_second [2];
+    row_t diagonal_offset [2];
+    row_t middle_first;
+    row_t middle_second;
+    row_t low_first;
+    row_t low_second;
+    pair_t left;
+    pair_t right;
+    pair_t merged;
+
+    // Multiply by the diagonal entry with shifts and inversions. Division by
+    // 2^k uses 2^-k = 2^(24-k) - 2^(31-k) mod p.
+    for (genvar half = 0; half < 2; half++) begin : gen_diagonal
+      localparam int ELEMENT = 8 * half + unit;
+      localparam int KIND = diagonal_kind(ELEMENT);
+      localparam int SHIFT = diagonal_shift(ELEMENT);
+
+      assign diagonal_offset[half] = row_t'(diagonal_constant(ELEMENT));
+
+      if (KIND == KIND_POWER) begin : gen_power
+        assign diagonal_first[half] = row_t'(half_x[unit]) << SHIFT;
+        assign diagonal_second[half] = '0;
+      end else if (KIND == KIND_TRIPLE) begin : gen_triple
+        assign diagonal_first[half] = row_t'(half_x[unit]) << 1;
+        assign diagonal_second[half] = row_t'(half_x[unit]);
+      end else if (KIND == KIND_NEGATIVE_POWER) begin : gen_negative_power
+        logic [30+SHIFT:0] inverted;
+
+        assign inverted = ~{half_x[unit], SHIFT'(0)};
+        assign diagonal_first[half] = row_t'(inverted);
+        assign diagonal_second[half] = '0;
+      end else if (KIND == KIND_NEGATIVE_TRIPLE) begin : gen_negative_triple
+        logic [31:0] doubled_inverted;
+        logic [30:0] single_inverted;
+
+        assign doubled_inverted = ~{half_x[unit], 1'b0};
+        assign single_inverted = ~half_x[unit];
+        assign diagonal_first[half] = row_t'(doubled_inverted);
+        assign diagonal_second[half] = row_t'(single_inverted);
+      end else if (KIND == KIND_INVERSE) begin : gen_inverse
+        logic [SHIFT-1:0]  low;
+        logic [30-SHIFT:0] high;
+        logic [30:0]       rotated;
+
+        assign low = half_x[unit][SHIFT-1:0];
+        assign high = half_x[unit][30:SHIFT];
+        assign rotated = {~low, high};
+        assign diagonal_first[half] = row_t'(rotated);
+        assign diagonal_second[half] = row_t'(low) << (24 - SHIFT);
+      end else if (KIND == KIND_NEGATIVE_INVERSE) begin : gen_negative_inverse
+        logic [SHIFT-1:0]  low;
+        logic [30-SHIFT:0] high;
+        logic [30:0]       rotated;
+        logic [23:0]       low_inverted;
+
+        assign low = half_x[unit][SHIFT-1:0];
+        assign high = half_x[unit][30:SHIFT];
+        assign rotated = {low, ~high};
+        assign low_inverted = ~(24'(low) << (24 - SHIFT));
+        assign diagonal_first[half] = row_t'(rotated);
+        assign diagonal_second[half] = row_t'(low_inverted);
+      end else begin : gen_none
+        assign diagonal_first[half] = '0;
+        assign diagonal_second[half] = '0;
+      end
+    end
+
+    // External rows: column term, u[e] + 2 u[e+1]; internal rows: diagonal
+    always_comb begin
+      if (!second_internal) begin
+        middle_first = held_column_term[COLUMN].sum;
+        middle_second = held_column_term[COLUMN].carry;
+        low_first = row_t'(half_x[unit]);
+        low_second = row_t'(half_x[NEIGHBOUR]) << 1;
+      end else begin
+        middle_first = second_upper ? diagonal_first[1] : diagonal_first[0];
+        middle_second = second_upper ? diagonal_second[1] : diagonal_second[0];
+        low_first = second_upper ? diagonal_offset[1] : diagonal_offset[0];
+        low_second = '0;
+      end
+    end
+
+    assign left = add3(block_term[unit / 4].sum, block_term[unit / 4].carry, middle_first);
+    assign right = add3(middle_second, low_first, low_second);
+    assign merged = add3(left.sum, left.carry, right.sum);
+    assign compressed[unit] = add3(merged.sum, merged.carry, right.carry);
+  end
+
+  // Second stage register
+  logic  second_clock;
+  pair_t third_rows [8];
+
+  clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (second_active),
+    .test_enable(test_mode),
+    .gated_clk  (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    third_rows <= compressed;
+  end
+
+  // Third stage: carry-propagate add. The sum is below 2^37.
+  logic third_clock;
+  row_t fourth_value [8];
+
+  clock_gate u_third_gate (
+    .clk        (clk),
+    .enable     (third_active),
+    .test_enable(test_mode),
+    .gated_clk  (third_clock)
+  );
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_third
+    always_ff @(posedge third_clock) begin
+      fourth_value[unit] <= third_rows[unit].sum + third_rows[unit].carry;
+    end
+  end
+
+  // Fourth stage: fold bits 36 to 31 with 2^31 = 2^24 - 1 mod p, then
+  // subtract p once. The fold row {h, 18 ones, ~h} is h (2^24 - 1) + 2^24 - 1,
+  // and its excess goes into the constants.
+  localparam logic [32:0] FOLD_LOW = 33'h1_FF00_0001;
+  localparam logic [32:0] FOLD_HIGH = 33'(64'h1_FF00_0001 - MODULUS);
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_fourth
+    // Bits above 30 only carry the sign of the upper candidate
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [5:0]  high;
+    logic [32:0] low;
+    logic [32:0] fold;
+    logic [32:0] lower;
+    logic [32:0] sum;
+    logic [32:0] carry;
+    logic [32:0] upper;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign high = fourth_value[unit][36:31];
+    assign low = 33'(fourth_value[unit][30:0]);
+    assign fold = 33'({high, 18'h3FFFF, ~high});
+    assign lower = low + fold + FOLD_LOW;
+    assign sum = low ^ fold ^ FOLD_HIGH;
+    assign carry = ((low & fold) | (low & FOLD_HIGH) | (fold & FOLD_HIGH)) << 1;
+    assign upper = sum + carry;
+    assign reduced[unit] = upper[32] ? lower[30:0] : upper[30:0];
+  end
+
+  // Hold an internal round for the fifth stage
+  logic        fifth_clock;
+  logic [30:0] fifth_value [8];
+
+  clock_gate u_fourth_gate (
+    .clk        (clk),
+    .enable     (fourth_active && fourth_internal),
+    .test_enable(test_mode),
+    .gated_clk  (fifth_clock)
+  );
+
+  always_ff @(posedge fifth_clock) begin
+    fifth_value <= reduced;
+  end
+
+  // Keep the partial round result for a round that runs late and for the
+  // second half. The lane may write it in the fourth stage cycle, so its
+  // result is taken directly then.
+  logic        partial_clock;
+  logic [30:0] partial_stored;
+  logic [30:0] partial_held;
+  logic [30:0] partial_result;
+  logic        partial_lane_write;
+  logic        partial_late_load;
+  logic        partial_on_time_load;
+
+  assign partial_late_load = token[4].valid && token[4].internal && !token[4].on_time;
+  assign partial_on_time_load = fifth_lower && token[5].on_time;
+
+  always_comb begin
+    partial_stored = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (token[4].context_index == 2'(c)) begin
+        partial_stored = partial_stored | state[c][0];
+      end
+    end
+  end
+
+  assign partial_lane_write = result_valid[0] && (result_context[0] == token[4].context_index) && (result_element[0] == 4'd0);
+
+  clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (partial_late_load || partial_on_time_load),
+    .test_enable(test_mode),
+    .gated_clk  (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    if (partial_on_time_load || partial_lane_write) begin
+      partial_held <= result_value[0];
+    end else begin
+      partial_held <= partial_stored;
+    end
+  end
+
+  assign partial_result = (fifth_lower && token[5].on_time) ? result_value[0] : partial_held;
+
+  // Fifth stage: add the partial round result, or subtract it for element 0.
+  // Subtraction adds ~r + 1, and the second candidate adds p as well.
+  localparam logic [32:0] ADD_UPPER = 33'(64'h1_0000_0000 - MODULUS);
+  localparam logic [32:0] SUBTRACT_UPPER = 33'(MODULUS + 64'd1 - 64'h8000_0000);
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_fifth
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        subtract;
+    logic [30:0] addend;
+    logic [32:0] value;
+    logic [32:0] other;
+    logic [32:0] upper_constant;
+    logic [31:0] lower;
+    logic [32:0] sum;
+    logic [32:0] carry;
+    logic [32:0] upper;
+    logic        take_upper;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    if (unit == 0) begin : gen_subtract
+      assign subtract = fifth_lower;
+    end else begin : gen_add
+      assign subtract = 1'b0;
+    end
+
+    assign addend = subtract ? ~partial_result : partial_result;
+    assign value = 33'(fifth_value[unit]);
+    assign other = 33'(addend);
+    assign upper_constant = subtract ? SUBTRACT_UPPER : ADD_UPPER;
+    assign lower = 32'(value) + 32'(other) + 32'(subtract);
+    assign sum = value ^ other ^ upper_constant;
+    assign carry = ((value & other) | (value & upper_constant) | (other & upper_constant)) << 1;
+    assign upper = sum + carry;
+    assign take_upper = subtract ? !lower[31] : upper[32];
+    assign finished[unit] = take_upper ? upper[30:0] : lower[30:0];
+  end
+
+  // Digest register
+  logic digest_load;
+  logic digest_clock;
+
+  assign digest_load = token[4].valid && !token[4].internal && token[4].final_round;
+
+  clock_gate u_digest_gate (
+    .clk        (clk),
+    .enable     (digest_load),
+    .test_enable(test_mode),
+    .gated_clk  (digest_clock)
+  );
+
+  for (genvar element = 0; element < 8; element++) begin : gen_digest
+    logic [30:0] digest;
+
+    always_ff @(posedge digest_clock) begin
+      digest <= reduced[element];
+    end
+
+    assign perm_done_digest[32*element +: 32] = {1'b0, digest};
+  end
+
+endmodule
