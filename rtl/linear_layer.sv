@@ -28,6 +28,7 @@ module linear_layer #(
 
   input  logic                   first_valid,
   input  logic [1:0]             first_context,
+  input  logic [15:0][3:0]       first_select,
   input  logic                   first_internal,
   input  logic [15:0]            first_bypass,
   input  logic                   first_on_time,
@@ -120,12 +121,12 @@ module linear_layer #(
     logic       final_round;
   } token_t;
 
-  token_t token [1:6];
+  token_t token [1:5];
 
   assign token[1] = '{valid: first_valid, context_index: first_context, internal: first_internal,
                       on_time: first_on_time, final_round: first_final};
 
-  for (genvar slot = 2; slot <= 6; slot++) begin : gen_token
+  for (genvar slot = 2; slot <= 5; slot++) begin : gen_token
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         token[slot] <= '0;
@@ -135,43 +136,101 @@ module linear_layer #(
     end
   end
 
-  // Stage activity and halves
+  // Decode the stage controls a cycle ahead. Each select register that
+  // steers a datapath is kept once per unit, so that it drives about 32
+  // sinks and no decode sits in front of the wide muxes.
   logic       second_active;
-  logic       second_upper;
-  logic       second_internal;
   logic       third_active;
-  logic       fourth_active;
-  logic       fourth_internal;
-  logic       fifth_lower;
-  logic       fifth_upper;
+  logic       fifth_load;
+  logic       digest_load;
+  logic       partial_late_load;
+  logic       partial_on_time_load;
+  logic [3:0] partial_context;
+  logic [7:0] second_upper;
+  logic [7:0] second_internal;
+  logic [1:0] block_upper;
+  logic [1:0] block_internal;
+  logic [7:0] lower_finished;
+  logic [7:0] upper_finished;
+  logic [7:0] partial_direct;
+  logic       subtract_first;
 
-  assign second_active = token[2].valid || token[3].valid;
-  assign second_upper = !token[2].valid;
-  assign second_internal = token[2].valid ? token[2].internal : token[3].internal;
-  assign third_active = token[3].valid || token[4].valid;
-  assign fourth_active = token[4].valid || token[5].valid;
-  assign fourth_internal = token[4].valid ? token[4].internal : token[5].internal;
-  assign fifth_lower = token[5].valid && token[5].internal;
-  assign fifth_upper = token[6].valid && token[6].internal;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_active <= 1'b0;
+      third_active <= 1'b0;
+      fifth_load <= 1'b0;
+      digest_load <= 1'b0;
+      partial_late_load <= 1'b0;
+      partial_on_time_load <= 1'b0;
+    end else begin
+      second_active <= token[1].valid || token[2].valid;
+      third_active <= token[2].valid || token[3].valid;
+      fifth_load <= token[3].valid ? token[3].internal : (token[4].valid && token[4].internal);
+      digest_load <= token[3].valid && !token[3].internal && token[3].final_round;
+      partial_late_load <= token[3].valid && token[3].internal && !token[3].on_time;
+      partial_on_time_load <= token[4].valid && token[4].internal && token[4].on_time;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_partial_context
+    always_ff @(posedge clk) begin
+      partial_context[c] <= token[3].context_index == 2'(c);
+    end
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_unit_control
+    (* keep *)
+    always_ff @(posedge clk) begin
+      second_upper[unit] <= !token[1].valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      second_internal[unit] <= token[1].valid ? token[1].internal : token[2].internal;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lower_finished[unit] <= token[4].valid && token[4].internal;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      upper_finished[unit] <= token[5].valid && token[5].internal;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      partial_direct[unit] <= token[4].valid && token[4].internal && token[4].on_time;
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_block_control
+    (* keep *)
+    always_ff @(posedge clk) begin
+      block_upper[slot] <= !token[1].valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      block_internal[slot] <= token[1].valid ? token[1].internal : token[2].internal;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    subtract_first <= token[4].valid && token[4].internal;
+  end
 
   // Write-back buses: elements 0 to 7 and 8 to 15
-  logic        lower_write;
-  logic [1:0]  lower_context;
-  logic        upper_write;
-  logic [1:0]  upper_context;
   logic [30:0] reduced [8];
   logic [30:0] finished [8];
   logic [30:0] lower_data [8];
   logic [30:0] upper_data [8];
 
-  assign lower_write = (token[4].valid && !token[4].internal) || fifth_lower;
-  assign lower_context = fifth_lower ? token[5].context_index : token[4].context_index;
-  assign upper_write = (token[5].valid && !token[5].internal) || fifth_upper;
-  assign upper_context = fifth_upper ? token[6].context_index : token[5].context_index;
-
   for (genvar unit = 0; unit < 8; unit++) begin : gen_bus
-    assign lower_data[unit] = fifth_lower ? finished[unit] : reduced[unit];
-    assign upper_data[unit] = fifth_upper ? finished[unit] : reduced[unit];
+    assign lower_data[unit] = lower_finished[unit] ? finished[unit] : reduced[unit];
+    assign upper_data[unit] = upper_finished[unit] ? finished[unit] : reduced[unit];
   end
 
   // Unpack the start state
@@ -187,12 +246,8 @@ module linear_layer #(
 
   for (genvar c = 0; c < 4; c++) begin : gen_context
     logic start_write;
-    logic lower_matrix;
-    logic upper_matrix;
 
     assign start_write = perm_start_valid && (perm_start_context == 2'(c));
-    assign lower_matrix = lower_write && (lower_context == 2'(c));
-    assign upper_matrix = upper_write && (upper_context == 2'(c));
 
     for (genvar element = 0; element < 16; element++) begin : gen_element
       localparam int LANE = element % LANES;
@@ -204,8 +259,21 @@ module linear_layer #(
       logic [30:0] matrix_value;
       logic [30:0] value;
 
+      // Register the write of the matrix result for this element alone
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          matrix_write <= 1'b0;
+        end else if (element < 8) begin
+          matrix_write <= ((token[3].valid && !token[3].internal) && (token[3].context_index == 2'(c)))
+                       || ((token[4].valid && token[4].internal) && (token[4].context_index == 2'(c)));
+        end else begin
+          matrix_write <= ((token[4].valid && !token[4].internal) && (token[4].context_index == 2'(c)))
+                       || ((token[5].valid && token[5].internal) && (token[5].context_index == 2'(c)));
+        end
+      end
+
       assign lane_write = result_valid[LANE] && (result_context[LANE] == 2'(c)) && (result_element[LANE] == 4'(element));
-      assign matrix_write = (element < 8) ? lower_matrix : upper_matrix;
       assign enable = lane_write || matrix_write || start_write;
       assign matrix_value = (element < 8) ? lower_data[element % 8] : upper_data[element % 8];
 
@@ -269,7 +337,7 @@ module linear_layer #(
     always_comb begin
       stored = '0;
       for (int c = 0; c < 4; c++) begin
-        if (first_context == 2'(c)) begin
+        if (first_select[element][c]) begin
           stored = stored | state[c][element];
         end
       end
@@ -340,8 +408,8 @@ module linear_layer #(
     row_t block_sum;
     row_t block_carry;
 
-    assign block_sum = second_internal ? '0 : (second_upper ? held_block[slot + 2].sum : held_block[slot].sum);
-    assign block_carry = second_internal ? '0 : (second_upper ? held_block[slot + 2].carry : held_block[slot].carry);
+    assign block_sum = block_internal[slot] ? '0 : (block_upper[slot] ? held_block[slot + 2].sum : held_block[slot].sum);
+    assign block_carry = block_internal[slot] ? '0 : (block_upper[slot] ? held_block[slot + 2].carry : held_block[slot].carry);
     assign block_term[slot] = add4(held_total.sum, held_total.carry, block_sum, block_carry);
   end
 
@@ -349,7 +417,7 @@ module linear_layer #(
   logic [30:0] half_x [8];
 
   for (genvar unit = 0; unit < 8; unit++) begin : gen_half_x
-    assign half_x[unit] = second_upper ? held_x[unit + 8] : held_x[unit];
+    assign half_x[unit] = second_upper[unit] ? held_x[unit + 8] : held_x[unit];
   end
 
   pair_t compressed [8];
@@ -428,15 +496,15 @@ module linear_layer #(
 
     // External rows: column term, u[e] + 2 u[e+1]; internal rows: diagonal
     always_comb begin
-      if (!second_internal) begin
+      if (!second_internal[unit]) begin
         middle_first = held_column_term[COLUMN].sum;
         middle_second = held_column_term[COLUMN].carry;
         low_first = row_t'(half_x[unit]);
         low_second = row_t'(half_x[NEIGHBOUR]) << 1;
       end else begin
-        middle_first = second_upper ? diagonal_first[1] : diagonal_first[0];
-        middle_second = second_upper ? diagonal_second[1] : diagonal_second[0];
-        low_first = second_upper ? diagonal_offset[1] : diagonal_offset[0];
+        middle_first = second_upper[unit] ? diagonal_first[1] : diagonal_first[0];
+        middle_second = second_upper[unit] ? diagonal_second[1] : diagonal_second[0];
+        low_first = second_upper[unit] ? diagonal_offset[1] : diagonal_offset[0];
         low_second = '0;
       end
     end
@@ -513,7 +581,7 @@ module linear_layer #(
 
   clock_gate u_fourth_gate (
     .clk        (clk),
-    .enable     (fourth_active && fourth_internal),
+    .enable     (fifth_load),
     .test_enable(test_mode),
     .gated_clk  (fifth_clock)
   );
@@ -528,24 +596,18 @@ module linear_layer #(
   logic        partial_clock;
   logic [30:0] partial_stored;
   logic [30:0] partial_held;
-  logic [30:0] partial_result;
   logic        partial_lane_write;
-  logic        partial_late_load;
-  logic        partial_on_time_load;
-
-  assign partial_late_load = token[4].valid && token[4].internal && !token[4].on_time;
-  assign partial_on_time_load = fifth_lower && token[5].on_time;
 
   always_comb begin
     partial_stored = '0;
     for (int c = 0; c < 4; c++) begin
-      if (token[4].context_index == 2'(c)) begin
+      if (partial_context[c]) begin
         partial_stored = partial_stored | state[c][0];
       end
     end
   end
 
-  assign partial_lane_write = result_valid[0] && (result_context[0] == token[4].context_index) && (result_element[0] == 4'd0);
+  assign partial_lane_write = result_valid[0] && partial_context[result_context[0]] && (result_element[0] == 4'd0);
 
   clock_gate u_partial_gate (
     .clk        (clk),
@@ -562,7 +624,6 @@ module linear_layer #(
     end
   end
 
-  assign partial_result = (fifth_lower && token[5].on_time) ? result_value[0] : partial_held;
 
   // Fifth stage: add the partial round result, or subtract it for element 0.
   // Subtraction adds ~r + 1, and the second candidate adds p as well.
@@ -572,6 +633,7 @@ module linear_layer #(
   for (genvar unit = 0; unit < 8; unit++) begin : gen_fifth
     /* verilator lint_off UNUSEDSIGNAL */
     logic        subtract;
+    logic [30:0] partial_result;
     logic [30:0] addend;
     logic [32:0] value;
     logic [32:0] other;
@@ -584,11 +646,12 @@ module linear_layer #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     if (unit == 0) begin : gen_subtract
-      assign subtract = fifth_lower;
+      assign subtract = subtract_first;
     end else begin : gen_add
       assign subtract = 1'b0;
     end
 
+    assign partial_result = partial_direct[unit] ? result_value[0] : partial_held;
     assign addend = subtract ? ~partial_result : partial_result;
     assign value = 33'(fifth_value[unit]);
     assign other = 33'(addend);
@@ -602,10 +665,7 @@ module linear_layer #(
   end
 
   // Digest register
-  logic digest_load;
   logic digest_clock;
-
-  assign digest_load = token[4].valid && !token[4].internal && token[4].final_round;
 
   clock_gate u_digest_gate (
     .clk        (clk),

@@ -28,6 +28,7 @@ module round_sequencer #(
 
   output logic                   first_valid,
   output logic [1:0]             first_context,
+  output logic [15:0][3:0]       first_select,
   output logic                   first_internal,
   output logic [15:0]            first_bypass,
   output logic                   first_on_time,
@@ -100,7 +101,8 @@ module round_sequencer #(
   logic [15:0]             pending_now [4];
 
   // Follow each matrix pass to the write of its first half: three cycles
-  // after the first stage for a full round, four for a partial round.
+  // after the first stage for a full round, four for a partial round. The
+  // write is decoded a cycle ahead into registers.
   typedef struct packed {
     logic       valid;
     logic [1:0] context_index;
@@ -108,36 +110,56 @@ module round_sequencer #(
     logic       final_round;
   } pass_t;
 
-  pass_t pass [2:5];
+  pass_t      pass [2:4];
   logic       write_valid;
   logic [1:0] write_context;
   logic       write_final;
+  logic       write_ahead_valid;
+  logic [1:0] write_ahead_context;
+  logic       write_ahead_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass[2] <= '0;
       pass[3] <= '0;
       pass[4] <= '0;
-      pass[5] <= '0;
     end else begin
       pass[2] <= '{valid: first_valid, context_index: first_context, internal: first_internal, final_round: first_final};
       pass[3] <= pass[2];
       pass[4] <= pass[3];
-      pass[5] <= pass[4];
     end
   end
 
-  assign write_valid = (pass[4].valid && !pass[4].internal) || (pass[5].valid && pass[5].internal);
-  assign write_context = (pass[5].valid && pass[5].internal) ? pass[5].context_index : pass[4].context_index;
-  assign write_final = pass[4].valid && !pass[4].internal && pass[4].final_round;
+  assign write_ahead_valid = (pass[3].valid && !pass[3].internal) || (pass[4].valid && pass[4].internal);
+  assign write_ahead_context = (pass[4].valid && pass[4].internal) ? pass[4].context_index : pass[3].context_index;
+  assign write_ahead_final = pass[3].valid && !pass[3].internal && pass[3].final_round;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_ahead_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_context <= write_ahead_context;
+    write_final <= write_ahead_final;
+  end
 
   for (genvar c = 0; c < 4; c++) begin : gen_status
     assign start[c] = perm_start_valid && (perm_start_context == 2'(c));
-    assign partial[c] = (round[c] >= FIRST_PARTIAL) && (round[c] <= LAST_PARTIAL);
 
     // The first half of the matrix result of this c is written this cycle,
     // and its first elements can go to the lanes straight from the bus.
-    assign forward[c] = write_valid && !write_final && (write_context == 2'(c));
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        forward[c] <= 1'b0;
+      end else begin
+        forward[c] <= write_ahead_valid && !write_ahead_final && (write_ahead_context == 2'(c));
+      end
+    end
+
     assign issuable[c] = (phase[c] == PHASE_ISSUE) || forward[c];
 
     always_comb begin
@@ -279,6 +301,17 @@ module round_sequencer #(
     end
   end
 
+  // Keep one context select per state element, so that no register steers
+  // the whole first stage input mux
+  for (genvar element = 0; element < 16; element++) begin : gen_first_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 4; c++) begin
+        first_select[element][c] <= pick == 2'(c);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     first_context <= pick;
     first_internal <= !start[pick] && partial[pick];
@@ -289,9 +322,27 @@ module round_sequencer #(
 
   // Context state
   for (genvar c = 0; c < 4; c++) begin : gen_context
-    logic [15:0] pending_next;
+    logic [15:0]      pending_next;
+    logic [LANES-1:0] lane_done;
+    logic             issue_done;
 
     assign pending_next = pending_now[c] & ~taken[c];
+
+    // Find the last select cycle of a round from the pending count of each
+    // lane alongside the grant, rather than from pending_next, which waits
+    // for the granted element.
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_done
+      localparam logic [15:0] ELEMENTS = lane_elements(lane);
+
+      logic [15:0] mask;
+      logic        single;
+
+      assign mask = pending_now[c] & ELEMENTS;
+      assign single = (mask & (mask - 16'd1)) == '0;
+      assign lane_done[lane] = (mask == '0) || (single && grant_valid[lane] && (grant_context[lane] == 2'(c)));
+    end
+
+    assign issue_done = &lane_done;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -300,7 +351,7 @@ module round_sequencer #(
         phase[c] <= PHASE_WAIT;
       end else if (committing[c]) begin
         phase[c] <= PHASE_MATRIX;
-      end else if (issuable[c] && (pending_next == '0)) begin
+      end else if (issuable[c] && issue_done) begin
         phase[c] <= PHASE_WAIT;
       end else if (forward[c]) begin
         phase[c] <= PHASE_ISSUE;
@@ -309,12 +360,20 @@ module round_sequencer #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic [4:0] round_next;
+
+    always_comb begin
+      round_next = round[c];
       if (start[c]) begin
-        round[c] <= INITIAL_ROUND;
+        round_next = INITIAL_ROUND;
       end else if (committing[c] && (round[c] != LAST_ROUND)) begin
-        round[c] <= round[c] + 5'd1;
+        round_next = round[c] + 5'd1;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      round[c] <= round_next;
+      partial[c] <= (round_next >= FIRST_PARTIAL) && (round_next <= LAST_PARTIAL);
     end
 
     always_ff @(posedge clk) begin
@@ -326,7 +385,7 @@ module round_sequencer #(
     always_ff @(posedge clk) begin
       if (start[c]) begin
         count[c] <= '0;
-      end else if (issuable[c] && (pending_next == '0)) begin
+      end else if (issuable[c] && issue_done) begin
         count[c] <= partial[c] ? PARTIAL_WAIT : FULL_WAIT;
       end else if (count[c] != '0) begin
         count[c] <= count[c] - 4'd1;
@@ -335,7 +394,7 @@ module round_sequencer #(
 
     // Note whether the request has waited, which rules out the bypass
     always_ff @(posedge clk) begin
-      if (issuable[c] && (pending_next == '0)) begin
+      if (issuable[c] && issue_done) begin
         requested[c] <= 1'b0;
       end else if (request[c]) begin
         requested[c] <= 1'b1;

@@ -201,6 +201,7 @@ module smu_top #(
 
   logic                   matrix_first_valid;
   logic [1:0]             matrix_first_context;
+  logic [15:0][3:0]       matrix_first_select;
   logic                   matrix_first_internal;
   logic [15:0]            matrix_first_bypass;
   logic                   matrix_first_on_time;
@@ -229,6 +230,7 @@ module smu_top #(
     .select_forward    (operand_select_forward),
     .first_valid       (matrix_first_valid),
     .first_context     (matrix_first_context),
+    .first_select      (matrix_first_select),
     .first_internal    (matrix_first_internal),
     .first_bypass      (matrix_first_bypass),
     .first_on_time     (matrix_first_on_time),
@@ -264,6 +266,7 @@ module smu_top #(
     .issue_operand     (lane_issue_operand),
     .first_valid       (matrix_first_valid),
     .first_context     (matrix_first_context),
+    .first_select      (matrix_first_select),
     .first_internal    (matrix_first_internal),
     .first_bypass      (matrix_first_bypass),
     .first_on_time     (matrix_first_on_time),
