@@ -194,10 +194,7 @@ module ahb_config (
       end
       FABRIC_START: begin
         hreadyout_next = 1'b0;
-        if (core_reset_sync) begin
-          fabric_state_next = FABRIC_ERROR_FIRST;
-          hresp_next = 1'b1;
-        end else if (!acknowledge_sync) begin
+        if (!acknowledge_sync) begin
           fabric_state_next = FABRIC_WAIT;
           request_next = 1'b1;
         end
@@ -384,6 +381,8 @@ module ahb_config (
   assign serve = (core_state == CORE_IDLE) & request_sync & ~fabric_reset_sync;
 
   // sequence the core side of the handshake
+  // After a core reset the request may still be high from the access that the
+  // reset cut, so the core waits to see it low before serving again.
   always_comb begin
     core_state_next = core_state;
     case (core_state)

@@ -42,7 +42,6 @@ module ingress_dispatcher (
   // port
   logic         tready_q;
   logic         tready_next;
-  logic         in_packet_q;
   logic         in_packet_next;
   logic         taking;
   logic         taking_flush;
@@ -50,15 +49,22 @@ module ingress_dispatcher (
   // beat register
   logic         beat_valid_q;
   logic [255:0] beat_data_q;
-  logic         beat_user_q;
-  logic         beat_last_q;
+  logic         beat_key_q;
+  logic         beat_value_q;
+  logic         beat_flush_q;
+  logic         beat_bad_q;
 
   // frame and checks
   logic [1:0]   frame_state;
   logic [1:0]   frame_state_next;
+  logic         class_key;
+  logic         class_value;
+  logic         class_flush;
+  logic         class_bad;
   logic [63:0]  pending_key_q;
   logic [1:0]   pending_context_q;
   logic         order_bad_q;
+  logic         commit_q;
   logic [63:0]  previous_key [0:3];
   logic [3:0]   previous_valid;
   logic         error_frame_q;
@@ -100,7 +106,48 @@ module ingress_dispatcher (
   assign s_axis_tready = tready_q & reset_n;
   assign taking = s_axis_tvalid & s_axis_tready;
   assign taking_flush = taking & s_axis_tuser & s_axis_tlast;
-  assign in_packet_next = taking ? ~s_axis_tlast : in_packet_q;
+
+  // classify each beat as it is taken
+  always_comb begin
+    frame_state_next = frame_state;
+    class_key = 1'b0;
+    class_value = 1'b0;
+    class_flush = 1'b0;
+    class_bad = 1'b0;
+    if (taking) begin
+      case (frame_state)
+        FRAME_FIRST: begin
+          if (!s_axis_tuser && !s_axis_tlast) begin
+            class_key = 1'b1;
+            frame_state_next = FRAME_VALUE;
+          end else if (s_axis_tuser && s_axis_tlast) begin
+            class_flush = 1'b1;
+          end else if (s_axis_tuser) begin
+            frame_state_next = FRAME_DISCARD;
+          end else begin
+            class_bad = 1'b1;
+          end
+        end
+        FRAME_VALUE: begin
+          if (!s_axis_tlast) begin
+            frame_state_next = FRAME_DISCARD;
+          end else begin
+            frame_state_next = FRAME_FIRST;
+            class_value = ~s_axis_tuser;
+            class_bad = s_axis_tuser;
+          end
+        end
+        default: begin
+          if (s_axis_tlast) begin
+            frame_state_next = FRAME_FIRST;
+            class_bad = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign in_packet_next = (frame_state_next != FRAME_FIRST);
 
   // find room in every queue
   logic room;
@@ -126,20 +173,26 @@ module ingress_dispatcher (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tready_q <= 1'b0;
-      in_packet_q <= 1'b0;
+      frame_state <= FRAME_FIRST;
       beat_valid_q <= 1'b0;
+      beat_key_q <= 1'b0;
+      beat_value_q <= 1'b0;
+      beat_flush_q <= 1'b0;
+      beat_bad_q <= 1'b0;
     end else begin
       tready_q <= tready_next;
-      in_packet_q <= in_packet_next;
+      frame_state <= frame_state_next;
       beat_valid_q <= taking;
+      beat_key_q <= class_key;
+      beat_value_q <= class_value;
+      beat_flush_q <= class_flush;
+      beat_bad_q <= class_bad;
     end
   end
 
   always_ff @(posedge clk) begin
     if (taking) begin
       beat_data_q <= s_axis_tdata;
-      beat_user_q <= s_axis_tuser;
-      beat_last_q <= s_axis_tlast;
     end
   end
 
@@ -150,53 +203,30 @@ module ingress_dispatcher (
   logic         beat_key;
   logic         beat_value;
   logic         beat_flush;
-  logic         frame_end_bad;
   logic [1:0]   key_context;
   logic [63:0]  key_word;
   logic         key_in_order;
   logic         value_canonical;
   logic         commit;
+  logic [63:0]  key_previous;
 
   assign key_word = beat_data_q[63:0];
   assign key_context = key_word[63:62];
-  assign beat_key = beat_valid_q & (frame_state == FRAME_FIRST) & ~beat_user_q & ~beat_last_q;
-  assign beat_flush = beat_valid_q & (frame_state == FRAME_FIRST) & beat_user_q & beat_last_q;
-  assign beat_value = beat_valid_q & (frame_state == FRAME_VALUE) & ~beat_user_q & beat_last_q;
+  assign beat_key = beat_key_q;
+  assign beat_value = beat_value_q;
+  assign beat_flush = beat_flush_q;
 
+  // compare the key with its context's previous key
+  // The previous key is written a cycle after its commit to keep the commit
+  // fanout small, so a key right behind it compares with the pending key.
   always_comb begin
-    frame_state_next = frame_state;
-    frame_end_bad = 1'b0;
-    if (beat_valid_q) begin
-      case (frame_state)
-        FRAME_FIRST: begin
-          if (!beat_user_q && !beat_last_q) begin
-            frame_state_next = FRAME_VALUE;
-          end else if (beat_user_q && !beat_last_q) begin
-            frame_state_next = FRAME_DISCARD;
-          end else if (!beat_user_q && beat_last_q) begin
-            frame_end_bad = 1'b1;
-          end
-        end
-        FRAME_VALUE: begin
-          if (!beat_last_q) begin
-            frame_state_next = FRAME_DISCARD;
-          end else begin
-            frame_state_next = FRAME_FIRST;
-            frame_end_bad = beat_user_q;
-          end
-        end
-        default: begin
-          if (beat_last_q) begin
-            frame_state_next = FRAME_FIRST;
-            frame_end_bad = 1'b1;
-          end
-        end
-      endcase
+    key_previous = previous_key[key_context];
+    if (commit_q && pending_context_q == key_context) begin
+      key_previous = pending_key_q;
     end
   end
 
-  // compare the key with its context's previous key
-  assign key_in_order = ~previous_valid[key_context] | (key_word > previous_key[key_context]);
+  assign key_in_order = ~previous_valid[key_context] | (key_word > key_previous);
 
   // check every element of the value
   always_comb begin
@@ -212,14 +242,14 @@ module ingress_dispatcher (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      frame_state <= FRAME_FIRST;
       previous_valid <= 4'd0;
+      commit_q <= 1'b0;
       error_frame_q <= 1'b0;
       error_canonical_q <= 1'b0;
       error_order_q <= 1'b0;
     end else begin
-      frame_state <= frame_state_next;
-      error_frame_q <= frame_end_bad;
+      commit_q <= commit;
+      error_frame_q <= beat_bad_q;
       error_canonical_q <= beat_value & ~value_canonical;
       error_order_q <= beat_value & value_canonical & order_bad_q;
       if (commit) begin
@@ -237,7 +267,7 @@ module ingress_dispatcher (
       pending_context_q <= key_context;
       order_bad_q <= ~key_in_order;
     end
-    if (commit) begin
+    if (commit_q) begin
       previous_key[pending_context_q] <= pending_key_q;
     end
   end
@@ -443,7 +473,6 @@ module ingress_dispatcher (
   end
 
   assign dispatcher_idle = ~tready_q
-                         & ~in_packet_q
                          & ~beat_valid_q
                          & (frame_state == FRAME_FIRST)
                          & (marker_mask_q == 4'd0)

@@ -1,0 +1,527 @@
+// AHB configuration test cases
+
+  logic [31:0] read_value;
+
+  // model counts for the reset sweep
+  int frame_count = 0;
+  int accesses_at_release = 0;
+
+  // ---------------------------------------------------------------------
+  // Reset inside a handshake
+  // ---------------------------------------------------------------------
+
+  // kind 0 fabric reset, 1 core reset, 2 both
+  // access 0 table write, 1 counter read, 2 table read
+  task automatic reset_in_handshake(input int kind, input int access, input int delay, input int offset,
+                                    input int row);
+    logic [255:0] old_row;
+    logic [255:0] new_row;
+    logic         cut;
+    logic         answered_error;
+    logic [31:0]  answer;
+    int           fabric_cycles;
+    int           core_cycles;
+    fabric_cycles = fabric_reset_cycles();
+    core_cycles = core_reset_cycles();
+    old_row = defaults_table[row];
+    new_row = row_pattern(row, delay + 16 * kind + 64 * access);
+
+    // stage words 0 to 6
+    if (access == 0) begin
+      for (int w = 0; w < 7; w++) begin
+        ahb_write(12'h800 | 12'(row << 5) | 12'(w << 2), new_row[32 * w +: 32], 1'b0);
+      end
+    end
+
+    cut = 1'b1;
+    answered_error = 1'b0;
+    answer = 32'd0;
+    fork
+      begin
+        case (access)
+          0: queue_transfer(12'h800 | 12'(row << 5) | 12'h01C, 1'b1, new_row[255:224]);
+          1: queue_transfer(ADDRESS_FRAME, 1'b0, 32'd0);
+          default: queue_transfer(12'h800 | 12'(row << 5) | 12'h008, 1'b0, 32'd0);
+        endcase
+        run_transfers();
+        cut = ~transfer_done[0];
+        answered_error = transfer_error[0];
+        answer = transfer_read[0];
+      end
+      begin
+        @(posedge hclk);
+        repeat (delay) @(posedge core_clk);
+        #(offset);
+        if (kind != 1) begin
+          hresetn = 1'b0;
+        end
+        if (kind != 0) begin
+          core_rst_n = 1'b0;
+        end
+        fork
+          begin
+            if (kind != 1) begin
+              repeat (fabric_cycles) @(posedge hclk);
+              #3;
+              hresetn = 1'b1;
+            end
+          end
+          begin
+            if (kind != 0) begin
+              #(2 * core_half * core_cycles);
+              core_rst_n = 1'b1;
+              accesses_at_release = table_writes + table_reads;
+            end
+          end
+        join
+      end
+    join
+
+    // read another counter in the first cycle after a fabric reset
+    if (kind == 0) begin
+      queue_transfer(ADDRESS_ORDER, 1'b0, 32'd0);
+      skip_align = 1'b1;
+      run_transfers();
+      skip_align = 1'b0;
+      if (transfer_error[0] || transfer_read[0] !== 32'd0) begin
+        fail($sformatf("ORDER_ERRORS read right after hresetn gave %0d, delay %0d", transfer_read[0], delay));
+      end
+    end
+
+    // let both sides settle
+    wait_core_ready();
+    repeat (8) @(posedge core_clk);
+    repeat (4) @(posedge hclk);
+    check_sides_idle($sformatf("reset %0d access %0d delay %0d", kind, access, delay));
+
+    // a cut access is never served after the core reset ends
+    if (kind != 0 && table_writes + table_reads != accesses_at_release) begin
+      fail($sformatf("table access served after the core reset, access %0d delay %0d", access, delay));
+    end
+
+    // the table holds the old or the new row, whole
+    if (access == 0) begin
+      if (defaults_table[row] !== old_row && defaults_table[row] !== new_row) begin
+        fail($sformatf("row %0d torn by a reset at delay %0d", row, delay));
+      end
+      if (!cut && !answered_error && defaults_table[row] !== new_row) begin
+        fail("table write answered OKAY but not performed");
+      end
+    end
+    if (access == 1 && !cut && !answered_error && answer !== frame_count && answer !== 32'd0) begin
+      fail($sformatf("counter read %0d, expected %0d or 0", answer, frame_count));
+    end
+    if (access == 2 && !cut && !answered_error && answer !== old_row[95:64]) begin
+      fail("table read returned wrong data");
+    end
+    if (kind != 0) begin
+      frame_count = 0;
+    end
+
+    // the next accesses work
+    wait_stopped(1'b1);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_000E, 1'b0);
+    ahb_check(ADDRESS_CONTROL, 32'h0000_000E);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
+    ahb_check(ADDRESS_FRAME, frame_count);
+    write_row(row ^ 1, row_pattern(row ^ 1, delay), 1'b0);
+    check_row(row ^ 1, row_pattern(row ^ 1, delay));
+    if (defaults_table[row ^ 1] !== row_pattern(row ^ 1, delay)) begin
+      fail("table write after a reset not performed");
+    end
+  endtask
+
+  task automatic reset_sweep(input int step, input string label);
+    int offset;
+    int limit;
+    limit = (12 * hclk_half + 24 * core_half) / (2 * core_half) + 4;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int access = 0; access < 3; access++) begin
+        for (int delay = 0; delay <= limit; delay += step) begin
+          offset = $urandom(seed) % (2 * core_half);
+          if (kind == 1 || access == 1) begin
+            pulse_errors(3'b001, 3, 0);
+            frame_count += 3;
+            wait_hclk_levels();
+          end
+          reset_in_handshake(kind, access, delay, offset, 2 * ($urandom(seed) % 32));
+        end
+      end
+    end
+    finish_test(label);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    $display("ahb_config testbench, seed %0d", seed);
+    for (int r = 0; r < 64; r++) begin
+      defaults_table[r] = {8{32'h0BAD_0000 | r}};
+    end
+    reset_both();
+    wait_stopped(1'b1);
+
+    // every register and its reset value
+    $display("test register_map");
+    ahb_check(ADDRESS_CONTROL, 32'd0);
+    ahb_check(ADDRESS_STATUS, 32'h0000_0001);
+    ahb_check(ADDRESS_CLEAR, 32'd0);
+    ahb_check(ADDRESS_FRAME, 32'd0);
+    ahb_check(ADDRESS_CANONICAL, 32'd0);
+    ahb_check(ADDRESS_ORDER, 32'd0);
+    ahb_write(ADDRESS_CONTROL, 32'hFFFF_FFFE, 1'b0);
+    ahb_check(ADDRESS_CONTROL, 32'h0000_000E);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
+    ahb_write(ADDRESS_CLEAR, 32'h0000_000E, 1'b0);
+    ahb_check(ADDRESS_CLEAR, 32'd0);
+    finish_test("register_map");
+
+    // wait states of each kind of access
+    $display("test wait_states");
+    ahb_read(ADDRESS_CONTROL, read_value, 1'b0);
+    if (transfer_cycles[0] != 1) begin
+      fail($sformatf("CTRL read took %0d cycles", transfer_cycles[0]));
+    end
+    ahb_write(12'h804, 32'h1234_5678, 1'b0);
+    if (transfer_cycles[0] != 1) begin
+      fail($sformatf("staging write took %0d cycles", transfer_cycles[0]));
+    end
+    ahb_read(ADDRESS_ORDER, read_value, 1'b0);
+    if (transfer_cycles[0] < 3) begin
+      fail($sformatf("counter read took %0d cycles, expected a handshake", transfer_cycles[0]));
+    end
+    ahb_read(12'h3F0, read_value, 1'b1);
+    if (transfer_cycles[0] != 2) begin
+      fail($sformatf("ERROR response took %0d cycles", transfer_cycles[0]));
+    end
+    finish_test("wait_states");
+
+    // ERROR responses
+    $display("test error_responses");
+    ahb_read(12'h00C, read_value, 1'b1);
+    ahb_read(12'h01C, read_value, 1'b1);
+    ahb_read(12'h020, read_value, 1'b1);
+    ahb_read(12'h7FC, read_value, 1'b1);
+    ahb_write(12'h100, 32'd1, 1'b1);
+    ahb_write(ADDRESS_STATUS, 32'd1, 1'b1);
+    ahb_write(ADDRESS_FRAME, 32'd1, 1'b1);
+    ahb_write(ADDRESS_CANONICAL, 32'd1, 1'b1);
+    ahb_write(ADDRESS_ORDER, 32'd1, 1'b1);
+    ahb_read(12'h002, read_value, 1'b1);
+    ahb_write(12'h001, 32'd1, 1'b1);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        queue_transfer(ADDRESS_CONTROL, 1'b1, 32'd1);
+        transfer_size[0] = 3'(size);
+        run_transfers();
+        if (transfer_error[0] !== 1'b1) begin
+          fail($sformatf("hsize %0d accepted", size));
+        end
+      end
+    end
+    ahb_check(ADDRESS_CONTROL, 32'd0);
+    ahb_read(12'h802, read_value, 1'b1);
+    finish_test("error_responses");
+
+    // back to back accesses, including after an ERROR
+    $display("test pipelined_access");
+    pulse_errors(3'b100, 3, 0);
+    wait_hclk_levels();
+    queue_transfer(ADDRESS_CONTROL, 1'b1, 32'h0000_0006);
+    queue_transfer(ADDRESS_CONTROL, 1'b0, 32'd0);
+    queue_transfer(12'h00C, 1'b0, 32'd0);
+    queue_transfer(ADDRESS_CONTROL, 1'b1, 32'h0000_0008);
+    queue_transfer(ADDRESS_CONTROL, 1'b0, 32'd0);
+    queue_transfer(ADDRESS_ORDER, 1'b0, 32'd0);
+    queue_transfer(ADDRESS_CONTROL, 1'b0, 32'd0);
+    run_transfers();
+    if (transfer_read[1] !== 32'h6 || transfer_error[1]) begin
+      fail($sformatf("read right after a CTRL write gave %h", transfer_read[1]));
+    end
+    if (!transfer_error[2]) begin
+      fail("unmapped read between accesses answered OKAY");
+    end
+    if (transfer_read[4] !== 32'h8 || transfer_read[6] !== 32'h8 || transfer_error[5]) begin
+      fail("accesses after an ERROR went wrong");
+    end
+    if (transfer_read[5] !== 32'd3) begin
+      fail($sformatf("ORDER_ERRORS read with a pipelined access gave %0d", transfer_read[5]));
+    end
+    ahb_write(ADDRESS_CONTROL, 32'd0, 1'b0);
+    ahb_write(ADDRESS_CLEAR, 32'h0000_000E, 1'b0);
+    wait_hclk_levels();
+    finish_test("pipelined_access");
+
+    // error counters, sticky bits and the interrupt
+    $display("test error_counters");
+    pulse_errors(3'b001, 37, 0);
+    pulse_errors(3'b010, 5, 1);
+    pulse_errors(3'b111, 11, 0);
+    wait_hclk_levels();
+    ahb_check(ADDRESS_FRAME, 48);
+    ahb_check(ADDRESS_CANONICAL, 16);
+    ahb_check(ADDRESS_ORDER, 11);
+    ahb_check(ADDRESS_STATUS, 32'h0000_000F);
+    if (cfg_irq) begin
+      fail("cfg_irq with every interrupt disabled");
+    end
+    for (int k = 0; k < 3; k++) begin
+      ahb_write(ADDRESS_CONTROL, 32'(2 << k), 1'b0);
+      repeat (3) @(posedge hclk);
+      if (!cfg_irq) begin
+        fail($sformatf("cfg_irq low with enable %0d", k));
+      end
+    end
+    ahb_write(ADDRESS_CLEAR, 32'h0000_0004, 1'b0);
+    wait_hclk_levels();
+    ahb_check(ADDRESS_CANONICAL, 0);
+    ahb_check(ADDRESS_FRAME, 48);
+    ahb_check(ADDRESS_STATUS, 32'h0000_000B);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0004, 1'b0);
+    repeat (3) @(posedge hclk);
+    if (cfg_irq) begin
+      fail("cfg_irq from a cleared sticky bit");
+    end
+
+    // an error in the cycle of the clear is kept
+    fork
+      ahb_write(ADDRESS_CLEAR, 32'h0000_0002, 1'b0);
+      begin
+        while (!(dut.serve && dut.request_kind == 2'd1)) begin
+          @(negedge core_clk);
+        end
+        error_frame = 1'b1;
+        @(posedge core_clk);
+        #2;
+        error_frame = 1'b0;
+      end
+    join
+    wait_hclk_levels();
+    ahb_check(ADDRESS_FRAME, 1);
+    ahb_check(ADDRESS_STATUS, 32'h0000_000B);
+    ahb_write(ADDRESS_CLEAR, 32'h0000_000E, 1'b0);
+    wait_hclk_levels();
+    ahb_check(ADDRESS_STATUS, 32'h0000_0001);
+    ahb_write(ADDRESS_CONTROL, 32'd0, 1'b0);
+
+    // saturate at 0xFFFF
+    @(posedge core_clk);
+    #2;
+    error_order = 1'b1;
+    repeat (65540) @(posedge core_clk);
+    #2;
+    error_order = 1'b0;
+    wait_hclk_levels();
+    ahb_check(ADDRESS_ORDER, 32'h0000_FFFF);
+    ahb_write(ADDRESS_CLEAR, 32'h0000_0008, 1'b0);
+    ahb_check(ADDRESS_ORDER, 0);
+    finish_test("error_counters");
+
+    // defaults window while stopped
+    $display("test defaults_window");
+    wait_stopped(1'b1);
+    write_row(0, row_pattern(0, 1), 1'b0);
+    write_row(1, row_pattern(1, 1), 1'b0);
+    write_row(63, row_pattern(63, 1), 1'b0);
+    check_row(0, row_pattern(0, 1));
+    check_row(63, row_pattern(63, 1));
+    check_row(1, row_pattern(1, 1));
+    if (defaults_table[0] !== row_pattern(0, 1) || defaults_table[63] !== row_pattern(63, 1)) begin
+      fail("table rows not written");
+    end
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001, 1'b0);
+    wait_stopped(1'b0);
+    write_row(5, row_pattern(5, 2), 1'b1);
+    ahb_read(12'h8A0, read_value, 1'b1);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
+    wait_stopped(1'b1);
+    core_idle = 1'b0;
+    wait_stopped(1'b0);
+    ahb_read(12'h800, read_value, 1'b1);
+    core_idle = 1'b1;
+    wait_stopped(1'b1);
+    if (defaults_table[5] !== {8{32'h0BAD_0005}}) begin
+      fail("table changed by refused accesses");
+    end
+    check_row(5, {8{32'h0BAD_0005}});
+    finish_test("defaults_window");
+
+    // the core refuses a table access that meets a stale STOPPED
+    $display("test stale_stopped_refused");
+    for (int w = 0; w < 7; w++) begin
+      ahb_write(12'h8C0 | 12'(w << 2), 32'hCAFE_0000 | w, 1'b0);
+    end
+    fork
+      ahb_write(12'h8DC, 32'hCAFE_0007, 1'b1);
+      begin
+        @(posedge hclk);
+        #2;
+        core_idle = 1'b0;
+      end
+    join
+    if (transfer_cycles[0] < 4) begin
+      fail("stale STOPPED refused on the fabric side, not by the core");
+    end
+    ahb_read(12'h8C0, read_value, 1'b1);
+    core_idle = 1'b1;
+    wait_stopped(1'b1);
+    if (defaults_table[6] !== {8{32'h0BAD_0006}}) begin
+      fail("refused write changed the table");
+    end
+    queue_transfer(ADDRESS_CONTROL, 1'b1, 32'h0000_0001);
+    queue_transfer(12'h8C0, 1'b0, 32'd0);
+    run_transfers();
+    if (!transfer_error[1] || transfer_cycles[1] < 4) begin
+      fail("table read right after ENABLE was not refused by the core");
+    end
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
+    wait_stopped(1'b1);
+    finish_test("stale_stopped_refused");
+
+    // ENABLE reaches the core, the fabric reset clears it
+    $display("test enable_crossing");
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001, 1'b0);
+    repeat (5) @(posedge core_clk);
+    if (!core_enable) begin
+      fail("core_enable low after ENABLE was set");
+    end
+    hresetn = 1'b0;
+    repeat (fabric_reset_cycles()) @(posedge hclk);
+    #3;
+    hresetn = 1'b1;
+    repeat (5) @(posedge core_clk);
+    if (core_enable) begin
+      fail("core_enable high after a fabric reset");
+    end
+    ahb_check(ADDRESS_CONTROL, 32'd0);
+    finish_test("enable_crossing");
+
+    // access in the first cycle after each reset
+    $display("test first_cycle_after_reset");
+    pulse_errors(3'b100, 4, 0);
+    wait_hclk_levels();
+    @(posedge hclk);
+    #3;
+    hresetn = 1'b0;
+    repeat (fabric_reset_cycles()) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    queue_transfer(ADDRESS_CONTROL, 1'b1, 32'h0000_0009);
+    queue_transfer(ADDRESS_CONTROL, 1'b0, 32'd0);
+    queue_transfer(ADDRESS_ORDER, 1'b0, 32'd0);
+    skip_align = 1'b1;
+    run_transfers();
+    skip_align = 1'b0;
+    if (transfer_error[0] || transfer_error[1] || transfer_read[1] !== 32'h9) begin
+      fail("CTRL access in the first cycle after hresetn failed");
+    end
+    if (transfer_error[2] || transfer_read[2] !== 32'd4) begin
+      fail("counter read right after hresetn failed");
+    end
+    repeat (5) @(posedge core_clk);
+    if (!core_enable) begin
+      fail("ENABLE written in the first cycle did not reach the core");
+    end
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
+
+    // core reset alone
+    @(posedge core_clk);
+    #3;
+    core_rst_n = 1'b0;
+    repeat (core_reset_cycles()) @(posedge core_clk);
+    @(posedge hclk);
+    #1;
+    core_rst_n = 1'b1;
+    queue_transfer(ADDRESS_STATUS, 1'b0, 32'd0);
+    queue_transfer(ADDRESS_ORDER, 1'b0, 32'd0);
+    queue_transfer(ADDRESS_CONTROL, 1'b1, 32'h0000_0002);
+    queue_transfer(ADDRESS_CONTROL, 1'b0, 32'd0);
+    skip_align = 1'b1;
+    run_transfers();
+    skip_align = 1'b0;
+    if (transfer_error[0] || transfer_read[0][4] !== 1'b1) begin
+      fail("STATUS.CORE_RESET not set in the first cycle after a core reset");
+    end
+    if (!transfer_error[1]) begin
+      fail("counter read answered OKAY while STATUS.CORE_RESET is set");
+    end
+    if (transfer_error[2] || transfer_read[3] !== 32'h2) begin
+      fail("CTRL access right after core_rst_n failed");
+    end
+    wait_core_ready();
+    ahb_check(ADDRESS_ORDER, 32'd0);
+    ahb_check(ADDRESS_STATUS, 32'h0000_0001);
+
+    // both resets together
+    hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (core_reset_cycles()) @(posedge core_clk);
+    repeat (fabric_reset_cycles()) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    core_rst_n = 1'b1;
+    queue_transfer(ADDRESS_STATUS, 1'b0, 32'd0);
+    queue_transfer(ADDRESS_CONTROL, 1'b1, 32'h0000_0004);
+    queue_transfer(ADDRESS_CONTROL, 1'b0, 32'd0);
+    skip_align = 1'b1;
+    run_transfers();
+    skip_align = 1'b0;
+    if (transfer_error[1] || transfer_read[2] !== 32'h4 || transfer_read[0][4] !== 1'b1) begin
+      fail("access in the first cycle after both resets failed");
+    end
+    wait_core_ready();
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
+    wait_stopped(1'b1);
+    finish_test("first_cycle_after_reset");
+
+    // each reset alone and together in each cycle of a handshake
+    $display("test reset_in_handshake (fabric %0d hclk cycles, core %0d core cycles)",
+             fabric_reset_cycles(), core_reset_cycles());
+    frame_count = 0;
+    ahb_write(ADDRESS_CLEAR, 32'h0000_000E, 1'b0);
+    reset_sweep(1, "reset_in_handshake");
+
+    // clock ratios
+    for (int ratio = 0; ratio < 5; ratio++) begin
+      case (ratio)
+        0: begin hclk_half = 455; core_half = 455; end
+        1: begin hclk_half = 350; core_half = 455; end
+        2: begin hclk_half = 4000; core_half = 455; end
+        3: begin hclk_half = 1250; core_half = 1600; end
+        default: begin hclk_half = 1311; core_half = 449; end
+      endcase
+      $display("test clock_ratio hclk %0d ps core %0d ps (fabric %0d, core %0d reset cycles)",
+               2 * hclk_half, 2 * core_half, fabric_reset_cycles(), core_reset_cycles());
+      reset_both();
+      frame_count = 0;
+      wait_stopped(1'b1);
+      pulse_errors(3'b001, 9, 0);
+      frame_count = 9;
+      wait_hclk_levels();
+      ahb_check(ADDRESS_FRAME, 9);
+      write_row(7, row_pattern(7, ratio), 1'b0);
+      check_row(7, row_pattern(7, ratio));
+
+      // ENABLE and a table access back to back
+      for (int k = 0; k < 20; k++) begin
+        queue_transfer(ADDRESS_CONTROL, 1'b1, 32'h0000_0001);
+        queue_transfer(12'h8E0 | 12'((k % 8) << 2), 1'b0, 32'd0);
+        run_transfers();
+        if (!transfer_error[1] && transfer_read[1] !== defaults_table[7][32 * (k % 8) +: 32]) begin
+          fail("table read next to ENABLE returned wrong data");
+        end
+        ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
+        wait_stopped(1'b1);
+        repeat ($urandom(seed) % 3) @(posedge core_clk);
+      end
+      reset_sweep(3, $sformatf("clock_ratio_%0d", ratio));
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
