@@ -33,9 +33,11 @@ Resets
 
 ``core_rst_n`` may be asserted and released asynchronously. The block synchronizes both edges.
 ``hresetn`` must be synchronous to ``hclk`` and meet the AHB input budget, because it resets the
-``hclk`` domain directly. Hold each reset for at least the minimum length given in the
-BAGPIPE-SMU interface document, section Resets. The two resets may be asserted and released in
-any order.
+``hclk`` domain directly. With the functional clocks, hold ``core_rst_n`` low for at least 9
+``core_clk`` cycles (8.2 ns) and ``hresetn`` for at least 4 ``hclk`` cycles (10 ns). For other
+clock periods, take the minimum lengths from the BAGPIPE-SMU interface document, section Resets.
+The two resets may be asserted and released in any order, and the AHB manager must drive
+``htrans`` to IDLE while ``hresetn`` is low.
 
 At power-up, use this sequence:
 
@@ -53,20 +55,27 @@ Port timing
 -----------
 
 The budgets are the delays outside the block, counted from the mean clock arrival at the block's
-registers. Every input is characterized with a BUFx2_ASAP7_75t_L driver.
+registers. Every input is characterized with a BUFx2_ASAP7_75t_L driver and every output with
+4 fF of load unless the table gives more. Every hold budget (minimum delay) is 0.
 
 =============  ===========  ===========================================================
-Interface      Clock        Budget outside the block
+Interface      Clock        Budget outside the block (functional mode)
 =============  ===========  ===========================================================
-ingress        core_clk     364 ps input delay, and the same for ``s_axis_tready``. The
-                            controller must sit adjacent to the west edge.
+ingress        core_clk     364 ps input delay, and the same output delay on
+                            ``s_axis_tready``. The controller must sit adjacent to the
+                            west edge.
 egress         core_clk     409 ps output delay and 10 fF of load on each output, and
                             409 ps input delay on ``m_axis_tready``. The trace writer may
                             sit across a routing channel.
-AHB-Lite       hclk         1.25 ns in and out, including ``hresetn``
-cfg_irq        hclk         30% of the period (750 ps)
-scan, test     shift clock  30% of 10 ns (3 ns) in and out
+AHB-Lite       hclk         1,250 ps in and out, ``hresetn`` included
+cfg_irq        hclk         750 ps (30% of the period)
+core_rst_n     core_clk     273 ps (30% of the period). The path to the reset
+                            synchronizer is bounded to one core period.
+scan ports     core_clk     273 ps for ``scan_en``, ``test_mode`` and chains 0 to 14
+scan chain 15  hclk         750 ps for ``scan_in[15]`` and ``scan_out[15]``
 =============  ===========  ===========================================================
+
+In scan shift every port has 3 ns (30% of the 10 ns shift period) in and out.
 
 ``cfg_irq`` comes straight from a register on ``hclk``. If your interrupt controller runs on
 another clock, synchronize it there.
@@ -74,24 +83,33 @@ another clock, synchronize it there.
 Pins and power
 --------------
 
-============  ===============================================================================
-Edge          Pins
-============  ===============================================================================
-west          ``s_axis_*`` on M6
-east          ``m_axis_*`` on M6
-north         ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``, the AHB-Lite ports, ``cfg_irq``
-south         ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-============  ===============================================================================
+The die is 261.36 x 164.16 um, with the core 259.2 x 162.0 um inset by 1.08 um on every side.
+The pins are placed on routing tracks clear of the power straps. The coordinates below are along
+the edge, from the die's south-west corner.
+
+============  =====  ====================  =============================================================
+Edge          Layer  Span (um)             Pins
+============  =====  ====================  =============================================================
+west          M6     y = 41.0 to 123.0     ``s_axis_*`` (260 pins), over the span of the ingress buffer
+east          M6     y = 59.1 to 104.9     ``m_axis_*`` (268 pins), over the span of the egress buffer
+north         M5     x = 139.7 to 144.8    ``core_clk`` and ``core_rst_n``, between ST1 and DF
+north         M5     x = 185.1 to 259.4    ``hclk``, ``hresetn``, the AHB-Lite ports and ``cfg_irq``
+                                           (89 pins), east of DF
+south         M5     x = 2.0 to 259.4      ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+                                           (34 pins), ``scan_in[i]`` beside ``scan_out[i]``
+============  =====  ====================  =============================================================
 
 The exact pin order is in the hand-off LEF. The block is built in orientation R0. Another
 orientation moves the stream pins to other edges, so you should keep R0 unless the neighbours
 move with it.
 
-The supply pins are the VDD and VSS straps on M9. Connect the chip grid to every strap. Signals
-inside the block use M1 to M7, so you may route over it on M8 and M9 only between its straps.
-The block holds its own static IR drop to 3% of the supply on each rail, measured from its M9
-pins with 3 mW for each of its eight macros. The drops of the chip grid and the block add, so
-the chip grid must keep its own drop to the block pins within the chip's remaining share.
+The supply pins are the VDD and VSS straps on M9, 1.6 um wide at a pitch of 21.6 um. Connect
+the chip grid to every strap. Signals inside the block use M1 to M7, and the block's own grid
+uses M7 sparsely and M8 and M9 fully, so you may route over it on M8 and M9 only between its
+straps. The block holds its own static IR drop to 3% of the supply on each rail, measured from
+its M9 pins with 3 mW for each of its eight macros. The drops of the chip grid and the block
+add, so the chip grid must keep its own drop to the block pins within the chip's remaining
+share.
 
 Eight instances
 ---------------

@@ -181,7 +181,7 @@ The beats of one context leave in the order in which that context performed its 
 which is the order given above. The interleaving of different contexts depends on the schedule
 and is free, so a testbench must compare the beats of each context as four separate sequences.
 The right depth-1 beat and the left one may leave in either order. The root beat follows every
-other beat of its batch.
+other beat of its batch, and beats of the next batch may leave before it.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -333,25 +333,33 @@ Reset                    Effect
 core_rst_n alone         Discards every queued update and marker, every context's state, previous
                          key and stack valid bits, every egress entry not yet taken, and clears the
                          error counters and sticky bits. ``s_axis_tready`` is 0 from the edge at
-                         which ``core_reset_n`` falls. ``m_axis_tvalid`` is 0 from the next edge,
-                         even if a beat was offered. Beats taken between the assertion at the port
-                         and the fall of ``core_reset_n`` are discarded with the rest. The ``hclk``
-                         domain keeps running: CTRL keeps its value, STATUS.CORE_RESET reads 1 and
-                         STATUS.STOPPED 0, so every handshake access and every access to the
-                         defaults window gets ERROR until the core is out of reset and stopped.
-hresetn alone            Clears CTRL and returns the ``hclk`` side of the handshake to idle. The
-                         staging registers are undefined afterwards, so you must write all eight
-                         words of a row again. ``hreadyout`` is 1, ``hresp`` is OKAY and ``cfg_irq`` is
-                         0 during the reset. ENABLE = 0 then reaches the core, which finishes its
+                         which ``core_reset_n`` falls, and ``m_axis_tvalid`` is 0 from the next
+                         edge, even if a beat was offered. A beat can still be taken at the first
+                         two ``core_clk`` edges after the port falls (three when the first
+                         synchronizer flop resolves late), and it is discarded with the queues. The
+                         ``hclk`` domain keeps running. CTRL keeps its value, STATUS.CORE_RESET
+                         reads 1 and STATUS.STOPPED 0, so every handshake access and every access
+                         to the defaults window gets ERROR until the core is out of reset and
+                         stopped.
+hresetn alone            Clears CTRL and ``cfg_irq`` and returns the ``hclk`` side of the handshake
+                         to idle. From the first ``hclk`` edge of the reset, ``hreadyout`` is 1 and
+                         ``hresp`` OKAY. You must drive ``htrans`` to IDLE during the reset, and a
+                         transfer in that time is ignored. The staging registers are undefined
+                         afterwards, so you must write all eight words of a row again. ENABLE = 0
+                         reaches the core within four core cycles, and the core finishes its
                          packet and its queued work and stops, as for a write of ENABLE = 0. The
                          counters, sticky bits and the core's state are kept.
 both                     Both of the above. The two may be asserted and released in any order.
 =======================  ==========================================================================
 
-A handshake access cut by either reset is ended. If ``hresetn`` cuts it, the access is abandoned
-with the rest of the bus state. If ``core_rst_n`` cuts it, the access ends with ERROR. A table
-write that the core had already performed before the cut stays in the table, so after a cut
-write you must write the row again.
+A handshake access cut by ``core_rst_n`` ends with ERROR, unless the core had already served it
+before ``core_reset_n`` fell. Such an access may end with OKAY or ERROR, and its effect (a row
+written, a count read) is complete. A core reset never performs an access that it has cut, not
+even after its release.
+
+A handshake access cut by ``hresetn`` is abandoned with the rest of the bus state. The core
+finishes a table access that it had already taken, so a cut row write leaves the row with
+either all its old or all its new words, and you must write the row again.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -360,14 +368,16 @@ Minimum lengths
 whichever is longer (9 core cycles, 8.2 ns, with the functional clocks). The synchronizer takes
 two or three edges to assert the reset and two or three to release it, so the core sees a reset
 at most one cycle shorter than the port's, and one edge of it resets every core flop. The core
-raises the CORE_RESET flag for as long as it is in reset, and the ``hclk`` side must catch that
-flag in its two-flop synchronizer, which needs a level longer than one ``hclk`` period with
-margin. Otherwise a handshake access in flight would wait for an acknowledge that the reset has
-cancelled and never complete.
+raises the CORE_RESET flag for as long as it is in reset, and the ``hclk`` side must sample that
+flag, which needs two ``hclk`` periods and two core periods of synchronizer uncertainty. Otherwise
+a handshake access in flight would wait for an acknowledge that the reset has cancelled.
 
-``hresetn`` must stay low for at least 2 ``hclk`` cycles. The first edge resets every ``hclk``
-flop, and the second holds the reset flag long enough (5 ns, more than five core cycles) for the
-core side to catch it and return its half of the handshake to idle.
+``hresetn`` must stay low for at least 4 ``hclk`` cycles (10 ns) with the functional clocks. For
+other clocks the minimum is the larger of 2 and ceil(12 Tc / Th) - 1 ``hclk`` cycles, where Tc
+is the ``core_clk`` period and Th the ``hclk`` period. A table access that the core took just as
+the reset began still runs to its acknowledge, which rises and falls within 12 core cycles of the
+reset's first edge. The ``hclk`` side must not sample that acknowledge after its next request has
+risen, or it would take it as the answer to the next access.
 
 When you assert both together, use the longer of the two.
 
@@ -377,9 +387,9 @@ The first cycle after a reset
 After ``core_rst_n`` rises, ``core_reset_n`` rises two or three edges later, and
 ``s_axis_tready`` rises two edges after that at the earliest, when ENABLE is 1. A beat
 that you offer in the first cycle after the release waits and is taken when ``s_axis_tready``
-rises. The ``hclk`` side sees CORE_RESET fall two to three ``hclk`` cycles after
-``core_reset_n``. Until then a handshake access in the first ``hclk`` cycles after the release
-gets ERROR, and accesses to CTRL and STATUS complete normally.
+rises. STATUS.CORE_RESET falls about three core cycles and three ``hclk`` cycles after the
+release. Until then a handshake access gets ERROR, and accesses to CTRL and STATUS complete
+normally.
 
 After ``hresetn`` rises, a transfer in the first ``hclk`` cycle is taken and answered normally.
 CTRL written in that cycle keeps its value. A handshake access that starts while the core side

@@ -5,10 +5,8 @@ BAGPIPE-SMU is a sparse Merkle state updater for the rollup prover ASIC, which c
 instances. It takes key-sorted leaf updates on a 256-bit AXI4-Stream from the memory side,
 builds the 64-level tree of each batch with Poseidon2 compressions in four independent subtree
 contexts, and sends every compression result to the trace writer on a second 256-bit stream.
-The block is closed flat in ASAP7 at 1.1 GHz with about 52,000 placed cells and eight SRAM
-macros. What you see at the ports and registers is given in the BAGPIPE-SMU interface document.
-This document gives the function, the units and their schedule, the memories, clocks and resets,
-and the floorplan and power plan.
+The block is closed flat in ASAP7 at 1.1 GHz with eight SRAM macros. What you see at the ports
+and registers is given in the BAGPIPE-SMU interface document.
 
 Function
 --------
@@ -79,78 +77,106 @@ are given in the BAGPIPE-SMU interface document, section Errors and dropped upda
 Units and pipeline
 ------------------
 
-======================  ======================  ===============================================  =======
-Unit                    Module                  Role                                             Cells
-======================  ======================  ===============================================  =======
-ingress dispatcher      ingress_dispatcher      framing, canonical and order checks, four        2,500
-                                                queues in the ingress buffer
-stack sequencer         stack_sequencer         previous key, shared prefix, 64 stack valid      5,000
-                                                bits, sibling read, push, flush and merge
-                                                for each context
-round sequencer         round_sequencer         round counters of the four contexts, lane        2,000
-                                                issue and linear-layer arbitration
-S-box lanes             sbox_lane, field_mul    (x + c)^3 mod p, two four-stage multiplies       8,000
-                                                                                                 a lane
-linear layer            linear_layer            four state registers, external and internal      14,000
-                                                matrices
-round constants         round_constants         148 constants as logic                           2,000
-egress formatter        egress_formatter        egress buffer, output register and               2,500
+======================  ======================  =======================================  ======  ========
+Unit                    Module                  Role                                     Plan    Estimate
+======================  ======================  =======================================  ======  ========
+ingress dispatcher      ingress_dispatcher      framing, canonical and order checks,     2,500   3,714
+                                                four queues in the ingress buffer
+stack sequencer         stack_sequencer,        previous key, shared prefix, stack       5,000   8,400
+                        context_sequencer       valid bits, sibling read, push, flush
+                                                and merge for each context
+round sequencer         round_sequencer         round counters, lane issue and           2,000   1,576
+                                                linear-layer arbitration
+S-box lanes             sbox_lane, field_mul    (x + c)^3 mod p in ten stages            8,000   11,323
+                                                                                         a lane  a lane
+linear layer            linear_layer            four state registers, external and       14,000  38,827
+                                                internal matrices at half width
+round constants         round_constants         148 constants as logic                   2,000   2,388
+egress formatter        egress_formatter        egress buffer, output register and       2,500
                                                 AXI4-Stream master
-AHB-Lite configuration  ahb_config              registers, defaults window, handshake into       3,000
-                                                the core
-======================  ======================  ===============================================  =======
+AHB-Lite configuration  ahb_config              registers, defaults window, handshake    3,000   1,959
+                                                into the core
+======================  ======================  =======================================  ======  ========
 
-The cell counts are planning figures. With two lanes they come to about 47,000 synthesized
-cells (8,000 of them in the second lane), and the first synthesis replaces them. The first unit
-synthesis of the linear layer (Yosys with the ABC speed script, LVT at SS, before placement) gave
-54,876 cells and a third stage of about 1,230 ps, far over its plan. The floorplan and the cell
-count below hold only once that unit is brought back to its plan.
+The estimates come from each unit's own synthesis (Yosys mapped onto ASAP7 LVT at SS, before
+scan, placement and repair). The egress formatter was not synthesized alone. The plan came to
+about 47,000 synthesized cells with two lanes. The flow's synthesis of the whole block gives
+81,971 cells, and the linear layer holds almost half of them (section `Size`_).
 
 S-box lane
 ~~~~~~~~~~
 
-A lane accepts one operand every cycle and never stalls. The operand register holds
-(x + c) mod p. The first multiply forms x^2 and the second x^3, each in four stages, and a final
-stage subtracts p once to make the result canonical. Each multiply returns a 32-bit value below
-2p, so the square enters the second multiply as a 32-bit multiplicand, still with 31 partial
-product rows. An operand issued in cycle t gives its result
-in cycle t + 10, counting the operand and result registers, which is the specification's limit.
-The context and element tags travel with the data. Each stage is clock gated by its own valid
-bit.
+A lane accepts one operand every cycle and never stalls. An operand issued in cycle t gives its
+result in cycle t + 10, counting the operand and result registers, which is the specification's
+limit. The context and element tags travel with the data, and each stage register is clock
+gated by the valid bit of the data that it captures.
 
-The stages are cut by delay, not by function. A stage has about 730 ps of logic at SS (section
-`Timing budgets`_). The lane was planned at about 3.9 ns of logic, about 430 ps for each of its
-nine boundaries. The compressor tree stops at two carry-save rows, and the reduction folds both
-rows directly with 2^31 = 2^24 - 1 mod p, so the product never needs its 62-bit carry-propagate
-add. Each multiply is cut as:
+The operand register holds (x + c) mod p. The first multiply is a squarer, which forms each
+product x_i x_j (i < j) once at double weight and packs the rows of x_i and x_(i+16) into one,
+so its 16 rows reach two carry-save rows in six levels. The second multiply takes the square,
+which is below 2p but not canonical, as a 32-bit multiplicand against x (31 rows). Neither
+multiply forms the 62-bit product. The compressor tree stops at two carry-save rows, and the
+reduction folds both rows directly with 2^31 = 2^24 - 1 mod p.
 
-1. partial products and seven compressor levels, down to three rows,
-2. the last compressor level and six levels of the first fold,
-3. a 35-bit add,
-4. the last fold of the top four bits and a 32-bit add.
+=====  ============================================================================
+Stage  Work
+=====  ============================================================================
+1      operand register: add the round constant, subtract p once if needed
+2      square: partial products compressed to two rows
+3      square: fold of the high parts, compressed to two rows
+4      square: 35-bit add
+5      square: fold of the top four bits, result below 2p
+6      cube: partial products compressed to two rows
+7      cube: fold of the high parts, compressed to two rows
+8      cube: 35-bit add
+9      cube: fold of the top four bits, kept as the low 24 bits, a borrow and both high sums
+10     cube: pick the high sum and subtract p once, canonical result register
+=====  ============================================================================
 
-Every stage's worst setup path must lie within 100 ps of every other's.
+Every stage's worst setup path must lie within 100 ps of every other's. The stages are cut by
+delay rather than by function, but the spread of their worst slack is 147.5 ps in the lane's own
+estimate (``scripts/lane_stage_timing.sh``) and 280 ps after the first placement (run 02), with
+the operand stage unable to give any of its 690 ps away. This target is still missed.
 
 Linear layer and round sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lane results are written straight into their context's state register, so a busy linear layer
-never backs up a lane. The linear layer is a three-stage pipeline shared by the four contexts,
-with one context entering a cycle, partial rounds ahead of full rounds, and a start always
-taking the first stage. The first stage forms the carry-save column, block and total sums, the
-second a four-row sum to 37 bits, and the third folds bits 36 to 31 (2^31 = 2^24 - 1 mod p),
-adds the partial-round result and picks the canonical candidate. The internal diagonal is applied
-with shifts. In a partial round the first two stages run while element 0 is in the lane. The
-third stage forwards elements 0 to LANES - 1 straight into the lane operand registers, so the
-operand register costs no cycle. The partial-round sum fans out to all sixteen elements, so its
-registers are cloned after placement.
+never backs up a lane. The matrix runs at half width: eight reduction units take elements 0 to 7
+in one cycle and 8 to 15 in the next, so a pass holds the first stage for two cycles and passes
+enter at least two cycles apart. Partial rounds go ahead of full rounds. Every sum stays in
+carry-save or unreduced binary form up to a single reduction per element.
+
+=====  ============================================================================
+Stage  Work
+=====  ============================================================================
+1      select the context's state or the bypassed lane results, form the column,
+       block and total sums in carry-save form
+2      per half: add the block and column terms (external) or the total, diagonal rows
+       and constant (internal), down to two rows per unit
+3      37-bit carry-propagate add
+4      fold bits 36 to 31, canonical result (the external layer is written here)
+5      internal layer only: add the partial-round result r, or form S - r for element 0
+=====  ============================================================================
+
+A full round enters the first stage in the cycle its last lane result arrives and writes its
+first half three cycles later. A partial round enters the first stage four cycles before its
+lane result, so that the fifth stage meets it, and element 0 (S - r) is forwarded to lane 0 in
+the same cycle. The internal diagonal is applied with shifts and inversions and a constant per
+element that cancels their offsets. A start writes its data straight into its context's state
+and then asks for its initial layer like any other pass.
+
+The selects of the datapath are decoded one cycle early into registers, duplicated per unit,
+per context and per element (the first-stage select is one-hot with 64 registers), so that no
+decode sits in front of the arithmetic. The duplicates are kept apart in synthesis. Each state
+element has its own clock gate.
 
 Lane l carries only the elements e with e mod LANES = l, so a partial-round element always uses
 lane 0. Each cycle, every lane takes one element by this rule:
 
 1. Partial-round elements issue first, whichever context they belong to.
 2. Full-round elements of contexts 0 and 1 issue before those of contexts 2 and 3.
-3. Within a pair, the context whose current round began earlier goes first.
+3. Within a pair, the context whose current round began earlier goes first (one age bit a pair).
 
 A context starts a permutation only when its state register is idle and it holds an egress entry.
 
@@ -168,11 +194,10 @@ The operands of the next compression are read just in time. A decision register 
 start, the stack or defaults macro is read, and one shared pair of 256-bit start registers drives
 the permutation engine. From one permutation's end to the context's next start takes four cycles,
 and five when the sibling is stacked, since the running node and the sibling are then read one
-after the other from the same macro. The plan had the next sibling read one compression ahead.
-The just-in-time read costs about 1% of a compression and removes the per-context operand
-registers, which halved the sequencer's size. A push writes no data and a stacked entry is read
-only after it was written, so the case of key 5 after key 4, where a push and the next fold's
-read meet at depth 64, needs no forwarding path.
+after the other from the same macro. Nothing is prefetched. The just-in-time read costs about
+1% of a compression and needs no operand registers for each context. A push writes no data, and
+the leaf's start comes before the next read is issued, so the case of key 5 after key 4, where a
+push and the next fold's read meet at depth 64, needs no forwarding path.
 
 The defaults table has one port. A decision that needs D[d] reads it, the AHB handshake gets the
 port in every other cycle, and a refused table request holds back the decisions for one cycle,
@@ -191,9 +216,10 @@ Ingress and egress
 The ingress buffer is the two 256x128 macros side by side, one 256-bit word a beat, split into
 four queues of 64 words. A flush is written as a marker word into each queue over four cycles
 with ``s_axis_tready`` low, and the root merge starts once all four contexts have taken their
-marker. A beat is written one cycle after it is taken. The buffer has one port, so an update is
-read as two words in the two cycles that follow a request, and ``s_axis_tready`` is lowered for
-the two cycles before them. The model's sustained case includes these two read cycles an update.
+marker. The buffer has one port, so an update is read as two words, two and three cycles after
+its request. A beat is written one cycle after it is taken, so ``s_axis_tready`` is low in the
+two cycles after the request and no beat write falls on a read. The schedule model's sustained
+case includes these two read cycles an update.
 
 The egress buffer holds the results in the order in which they finish. A context reserves an
 entry when it starts a compression, and a start decided while the count is sampled is counted a
@@ -227,52 +253,49 @@ Schedule and throughput
 -----------------------
 
 With two lanes, one context's compression takes the cycles below. The plan assumed a two-cycle
-external matrix. The external layer with its reduction to canonical form does not fit two stages
-of about 550 ps, so the built linear layer has three stages and a full round takes one cycle more.
+external matrix. The built matrix needs three stages before the first half of a full round is
+written, because the external layer with its reduction does not fit two stages of about 550 ps,
+and the half-width rework (run 01) moved the write one cycle later again.
 
 ==================================  =====  ===========  ============
 Step                                Count  Plan         Built
 ==================================  =====  ===========  ============
-start and initial external layer    1      3            3
-full round (8 issue, 10 lane,       8      19 each      20 each
-matrix overlapped)
+full round (8 issue, 10 lane,       8      19 each      21 each
+matrix)
 partial round (1 issue, 10 lane,    20     11 each      11 each
 internal matrix)
-output                              1      2            included
-total                                      377          383
+start, initial layer and output     1      5            5
+total                                      377          393
 ==================================  =====  ===========  ============
 
-A context alone uses the lanes for 8 x 16 + 20 = 148 of the 2 x 383 = 766 issue slots of its
-compression. With four contexts out of phase, four compressions complete every 383 cycles, about
-96 cycles a compression (94 with the planned 377), against the specification's limit of 112. The
-stack sequencer needs four cycles from the end of a permutation to the context's next start, and
-five when the sibling is stacked, so a busy context completes a compression about every 387
-cycles, about 97 cycles a compression for four. One lane is bound by its 148
-issue slots a compression per context, at least 148 cycles a compression for four contexts, which
-misses the limit.
+The built figures are measured in simulation of the engine with a single start (start to
+``perm_done_valid``). A context alone uses the lanes for 8 x 16 + 20 = 148 of the 2 x 393 = 786
+issue slots of its compression. The stack sequencer needs four cycles from the end of a
+permutation to the context's next start, and five when the sibling is stacked, so with four
+contexts out of phase a compression completes about every 398 / 4, or about 100 cycles, against
+the specification's limit of 112. One lane is bound by its 148 issue slots a compression per
+context, at least 148 cycles a compression for four contexts, which misses the limit.
 
 Contexts that start together (after reset or after a flush) stay in lockstep, because their
 partial rounds never collide. Four contexts in a full round then need 64 lane slots, which take
-32 cycles instead of 19. The first estimate of that case was 455 cycles a compression per context,
-113.75 cycles a compression, above the limit. Contexts 0 and 1 therefore have priority over
-contexts 2 and 3 for full-round issue. A pair alone needs 32 of the 40 slots of a 20-cycle full
-round, so it runs at full speed, and the two pairs settle half a compression apart, where their
-full-round phases never meet.
+32 cycles, and the first estimate of that case was 113.75 cycles a compression. Contexts 0 and 1
+therefore have priority over contexts 2 and 3 for full-round issue. A pair alone needs 32 of the
+42 slots of a 21-cycle full round, so it runs at full speed, and the two pairs settle half a
+compression apart, where their full-round phases never meet.
 
 Pair priority alone starves the low pair in its partial rounds, which then wait for lane slots
-behind the high pair's full rounds. Partial-round elements therefore issue first, whichever
-context they belong to, and the pair priority applies only between full-round elements. The
-high pair's full rounds use 16 of lane 0's 20 slots in each 20-cycle round, and the low pair's
-partial rounds need two lane-0 slots every 11 cycles, about 3.6 of the 4 left, so the high pair
-still runs at full speed. A fixed order inside each pair starves context 3, and the age bit of
-rule 3 prevents that.
+behind the high pair's full rounds. Partial-round elements therefore issue first, and the pair
+priority applies only between full-round elements. The high pair's full rounds use 16 of lane
+0's 21 slots in each full round, and the low pair's partial rounds need two lane-0 slots every
+11 cycles, about 3.8 of the 5 left, so the high pair still runs at full speed. A fixed order
+inside each pair starves context 3, and the age bit of rule 3 prevents that.
 
 The schedule model (``model/schedule.py``) runs the lanes and the linear layer cycle by cycle
 with the planned timing: 19-cycle full rounds, any element on any lane, and a fixed order 0, 1,
 2, 3 between full-round elements. It gives 377 cycles for one context alone with two lanes, 441
-with one and 361 with three. Its figures below therefore rest on the plan, not on the built
-schedule, and are rerun with the built timing and issue rule before the RTL is frozen. Four cases
-are measured, in cycles a compression:
+with one and 361 with three. It has not been rerun with the built timing and issue rule, so its
+figures below compare the issue rules and are not the design's throughput. Four cases are
+measured, in cycles a compression:
 
 * synchronized: the four contexts start in the same cycle with unlimited work,
 * after reset: the contexts start as their first interleaved updates arrive,
@@ -293,16 +316,29 @@ Lanes  Issue rule          Synchronized  After reset  After flush  Sustained
 =====  ==================  ============  ===========  ===========  =========
 
 With the planned timing, two lanes with partial-round elements first meet the limit in every
-case, with 101.49 after a flush as the worst. Pair priority alone and a plain rotating issue,
-which leaves the contexts in lockstep, both miss it. With one lane the fixed full-round order
-starves context 3, which then finishes the sustained batch alone. The egress buffer never held more than five results in these runs.
+case. Pair priority alone and a plain rotating issue, which leaves the contexts in lockstep, both
+miss it. The egress buffer never held more than five results in these runs.
 
-The permutation engine's unit test (``tests/perm/run.sh``) runs the built engine with the real
-lanes on ten compressions per context of equal work. At two lanes it measures 105.15 cycles a
-compression, where the model gives 112.65 for the same ten jobs, so short runs are dominated by
-their start and end and the sustained figure is the one to judge by. The
-testbench measures the same figure on its sustained workload
-(``bench_cycles_per_compression``), and that figure, not the model's, is held against the limit.
+The built design is measured twice, and the testbench's figure is the one held against the
+limit:
+
+==========================================  ======  ======================================
+Source                                      Lanes   Cycles a compression
+==========================================  ======  ======================================
+``tests/perm/run.sh``, ten compressions     1, 2,   180.60, 107.78, 102.45
+per context with equal work                 3
+testbench workload, sign-off bench check    2       106.84
+(``bench_cycles_per_compression``)
+schedule model with the built timing        2       to be measured
+==========================================  ======  ======================================
+
+The testbench's workload runs two batches (three and then two updates per context, the same
+random 62-bit offsets in every quarter, a flush each) with the egress always ready, and counts
+from the point at which every context has sent two results to the last fold of the first
+context to finish, so ramp-up, tail and merge are left out. Both measured figures lie about
+7 cycles above the estimate of about 100, because the contexts contend for the lanes and the
+matrix stages, which stretches a permutation from 393 cycles to between about 400 and 410. They
+meet the limit with about 4% margin.
 
 Memories
 --------
@@ -411,68 +447,95 @@ scan           30% of 10 ns             7 ns
 Every input is driven by BUFx2_ASAP7_75t_L and every output carries 4 fF unless the table says
 more. Budgets count from the mean clock arrival at the registers.
 
+Size
+----
+
+The plan counted about 47,000 synthesized cells and, with hold buffers and scan, about 58,000
+placed cells. The design as built is much larger, mainly in the linear layer (section
+`Units and pipeline`_). Placement with timing repair, the clock tree and hold repair are still
+to be measured.
+
+===============================================  ================  ==========================
+Figure                                           Value             Source
+===============================================  ================  ==========================
+synthesized cells, macros aside                  81,971            flow synthesis
+placed cells, taps aside                         87,621            flow through placement
+utilization after placement, taps aside          56.4%             flow through placement
+setup WNS at SS after placement, ideal clocks    -167.5 ps         flow through placement
+placed cells after repair, clock tree and hold   to be measured
+===============================================  ================  ==========================
+
+The first two placements and their causes are recorded in ``runs/`` (runs 01 and 02).
+
 Floorplan
 ---------
 
 The outline is a rectangle, 1.6:1, long from west to east, at 53% starting utilization counting
-cells and macros. The macros cover 6 x 33.25 x 46.8 + 2 x 16.72 x 84 = 12,146 um2, and 52,000
-cells at about 0.14 um2 a cell cover about 7,300 um2. The core is therefore
-(12,146 + 7,300) / 0.53 = 36,700 um2, and at 1.6:1 about 242 x 151 um. The outline is recomputed
-from the first synthesis and fixed at RTL freeze.
+cells and macros. The flow sizes the core from the synthesized area on the row and site grid.
+The macros cover 6 x 33.25 x 46.8 + 2 x 16.72 x 84 = 12,146 um2, and the cells of the synthesis
+that sized the current floorplan cover 10,093 um2, so the core is
+(12,146 + 10,093) / 0.53 = 41,960 um2, which gives 259.2 x 162.0 um at 1.6:1. The die adds a
+margin of 1.08 um on every side for the pins. The flow recomputes the outline from each synthesis
+until it is fixed at RTL freeze.
 
 ::
 
-   north: clocks, resets, AHB, cfg_irq                                 y=151
-   +-----------------------------------------------------------------------+
-   |    |    |    | ST0 >| ch |< ST1 | ch |< DF  |                         |
-   |    |    |    |      |    |      |    |      |                         |
-   |IN0>|disp|<IN1    lane 0    state, linear layer,          formatter |<EG|
-   |    |    |    |             round sequencer                          |   |
-   |    |    |    | ST2 >| ch |< ST3 |   lane 1, round constants         |
-   +-----------------------------------------------------------------------+
-   south: scan                                                           y=0
+   north: core_clk, core_rst_n between ST1 and DF, hclk, AHB, cfg_irq east of DF     y=162
+   +-------------------------------------------------------------------------------+
+   |    |    |    | ST0 >| ch |< ST1 | ch |< DF  |                                 |
+   |    |    |    |      |    |      |    |      |                                 |
+   |IN0>|disp|<IN1    lane 0    state, linear layer,                  formatter |<EG|
+   |    |    |    |             round sequencer                                  |   |
+   |    |    |    | ST2 >| ch |< ST3 |   lane 1, round constants                 |
+   +-------------------------------------------------------------------------------+
+   south: scan                                                                   y=0
 
-=============  ==============  ==============  ================================================
-Region         x (um)          y (um)          Content
-=============  ==============  ==============  ================================================
-ingress band   0 to 49         centred         IN0 (MY) flush west, a 15.5 um dispatcher
-                                               channel, IN1 (R0), pins facing the channel
-north row      52 to 182       104.2 to 151    ST0 (MY) at 52, ST1 (R0) at 100.25, DF (R0) at
-                                               148.5, each pair of pin faces across a 15 um
-                                               channel
-south row      52 to 134       0 to 46.8       ST2 (MY) at 52, ST3 (R0) at 100.25, pins across
-                                               a 15 um channel
-centre band    49 to 185       47 to 104       lane 0 to the west, state registers, linear
-                                               layer and round sequencer in the middle
-south-east     134 to 208      0 to 47         lane 1 and the round constants
-egress band    185 to 242      centred         EG (R0) flush east, pins facing the formatter
-=============  ==============  ==============  ================================================
+The macros are placed by ``flow/2_2_macros.tcl``. Positions are the lower-left corners in core
+coordinates.
+
+=====  ======  ========  ========  ===============================================
+Macro  Orient  x (um)    y (um)    Placement
+=====  ======  ========  ========  ===============================================
+IN0    MY      0         38.88     flush west, centred, pins facing the dispatcher
+IN1    R0      31.86     38.88     after a 15.1 um dispatcher channel
+ST0    MY      52.00     115.02    north row, flush north
+ST1    R0      100.39    115.02    15.1 um channel after ST0, pins facing it
+DF     R0      148.77    115.02    15.1 um channel after ST1
+ST2    MY      52.00     0         south row, flush south
+ST3    R0      100.39    0         15.1 um channel after ST2, pins facing it
+EG     R0      225.94    57.51     flush east, centred, pins facing the formatter
+=====  ======  ========  ========  ===============================================
 
 The margins follow from the macro sizes. In each row a stack macro ends at 52 + 33.25 = 85.25 um,
-and the next starts 15 um later at 100.25 um and ends at 133.5 um. DF at 148.5 um leaves another
-15 um and ends at 181.75 um. The ingress band holds 16.72 + 15.5 + 16.72 = 48.94 um. EG occupies
-x = 208.75 to 242. A channel that holds cells is at least 15 um wide so that its rows get tap
-cells, and the mouths of narrower gaps carry soft blockages. Macros are placed only in R0 or MY,
-so that their M4 pins stay horizontal.
+and the next starts one channel later on the site grid at 100.39 um. Every channel that holds
+cells is at least 15 um wide (15.12 um, a site multiple) so that its rows get tap cells, and the
+gaps narrower than that (IN1 to ST0 and ST2, 3.4 um, and the slivers at the core edge) carry soft
+blockages. Macros are placed only in R0 or MY, so that their M4 pins stay horizontal, with 2 um
+halos.
 
 Lane 1 and the round constants sit south-east of ST3 so that the centre band starts near 50%
-utilization. Ingress and stack reads travel along the long axis and their timing is budgeted
-above.
+utilization. After the first placement (before timing repair) the centre band was at 57%, the
+south-east region at 37% and the ingress band at 24%. Ingress and stack reads travel along the
+long axis and their timing is budgeted above.
 
 The stream ports cross IN0 and EG on M6, the first horizontal layer above the macros' M1 to M4
-blockages (M5 and M7 are vertical). Ingress (260 pins) is on the west edge, egress (268 pins) on
-the east edge, clocks, resets, AHB and ``cfg_irq`` (91 pins) on the north edge and scan (34 pins)
-on the south edge. At the 64 nm M6 pitch a 151 um edge has about 2,350 tracks, so the stream pins
-fit with room to spread.
+blockages (M5 and M7 are vertical). Ingress (260 pins) is on the west edge over the span of IN0,
+egress (268 pins) on the east edge over the span of EG, ``core_clk`` and ``core_rst_n`` on the
+north edge between ST1 and DF, ``hclk``, ``hresetn``, AHB and ``cfg_irq`` (89 pins) on the north
+edge east of DF, and scan (34 pins) on the south edge. ``flow/2_5_pins.tcl`` places them on
+tracks clear of the power straps. The integration notes give their spans.
 
 Power
 -----
 
-VDD and VSS use the kit's M1 and M2 rails, straps on M5 and M6 (over the macros too, to reach
-their M4 pins), and a mesh on M8 and M9 whose M9 straps are the block's supply pins. Signals stay
-on M1 to M7. Static IR drop is held to 3% of the supply on each rail, about 21 mV at 0.7 V,
-assuming 3 mW for each macro (24 mW for the eight). The logic power for the IR analysis comes
-from the activity of the sustained workload.
+VDD and VSS use the kit's M1 and M2 rails, straps on M5 and M6 at a 5.4 um pitch (over the
+macros too, to reach their M4 pins), sparse M7 straps (0.544 um wide at a 21.6 um pitch) and a
+mesh on M8 and M9 at 21.6 um whose M9 straps (1.6 um wide) are the block's supply pins. In ASAP7,
+M6 and M8 both run east to west, so the M8 mesh cannot reach the M6 straps without the M7 straps
+between them, which take about 5% of the M7 tracks. Signals stay on M1 to M7. Static IR drop is
+held to 3% of the supply on each rail, about 21 mV at 0.7 V, assuming 3 mW for each macro (24 mW
+for the eight). The logic power for the IR analysis comes from the activity of the sustained
+workload.
 
 Sign-off
 --------
@@ -485,6 +548,11 @@ FF, in both modes.
 The project's own scripts measure what the sign-off command does not: the lane latency, the
 stage balance, the fanout after cloning (at most 32 sinks for any register in the lanes, the
 linear layer or the stall path), the SLVT share (at most 28% of cells), the utilization, the pin
-sides, the scan shift through every chain and the four-state reset simulation. The runs that
-give these figures are recorded in ``runs/``. None of them has been run at the time of writing,
-and every figure above is a plan.
+sides, the scan shift through every chain and the four-state reset simulation.
+
+So far the unit tests, the testbench's eight runs and the flow through placement have been run.
+The sign-off bench check passes the eight runs and gives 106.84 cycles a compression. The early
+sign-off check on the placed database is partial, with the lock, placement, constraint,
+exception and SDC checks passing in both modes. The clock tree, routing, the full sign-off run
+and the scripts above on a routed database have not been run yet. Every timing and power figure
+through a macro rests on the typical-only SRAM views and is an estimate.
