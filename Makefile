@@ -7,10 +7,11 @@ export THREADS
 export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/smu.toml
-PLACED_DB := build/flow/3_3_place.odb
+PLACED_DB := build/flow/3_4_place.odb
 
 .PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test \
-        bench place check-floorplan early signoff clean
+        bench place check-floorplan early signoff clean flow-final signoff-full own-checks \
+        scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
@@ -56,6 +57,56 @@ check-floorplan:
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out build/signoff/early
+
+# Sign-off from a clean checkout: the flow through GDS and views, the whole signoff run,
+# then the project's own checks on the final layout. Every step runs; the last line counts them.
+FINAL_DB := build/flow/6_final.odb
+signoff:
+	DB=$(FINAL_DB) SLEW_ROUTED=--routed SPEF_SS=build/flow/6_final_ss.spef SPEF_FF=build/flow/6_final_ff.spef \
+	  scripts/run_steps.sh flow-final signoff-full lane-test $(OWN_CHECKS)
+
+flow-final:
+	$(MAKE) -C flow final views THREADS=$(THREADS)
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+# Own checks and the flow's checks on one database, before routing too: make own-checks DB=build/flow/4_2_repair.odb
+OWN_CHECKS := scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions
+own-checks:
+	@test -n "$(DB)" || { echo "own-checks: give the database, DB=path.odb"; exit 1; }
+	scripts/run_steps.sh $(OWN_CHECKS)
+
+CHECK_THREADS := 2
+CHECK_OPENROAD = cd $(CURDIR) && INPUT_DB=$(DB) THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_FILTER := grep -v "INFO ODB\|STA-1212\|STA-1111\|STA-1140"
+
+scan-shift:
+	scripts/scan_shift.sh $(DB)
+
+reset-state:
+	scripts/reset_state.sh
+
+slvt-share:
+	$(CHECK_OPENROAD) scripts/slvt_share.tcl 2>&1 | $(CHECK_FILTER)
+
+clock-slew:
+	SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) scripts/clock_slew.sh $(DB) $(SLEW_ROUTED)
+
+floorplan-db:
+	$(CHECK_OPENROAD) scripts/check_floorplan.tcl 2>&1 | $(CHECK_FILTER)
+
+lane-stages:
+	$(CHECK_OPENROAD) scripts/lane_stage_slack.tcl 2>&1 | $(CHECK_FILTER)
+
+cell-count:
+	$(CHECK_OPENROAD) scripts/cell_count.tcl 2>&1 | $(CHECK_FILTER)
+
+fanout:
+	$(CHECK_OPENROAD) scripts/check_fanout.tcl 2>&1 | $(CHECK_FILTER)
+
+regions:
+	$(CHECK_OPENROAD) scripts/region_utilization.tcl 2>&1 | $(CHECK_FILTER)
 
 clean:
 	rm -rf build/*

@@ -30,6 +30,17 @@ set channel_width 15.12
 set scan_chains 16
 set signal_layers {M1 M7}
 
+# Register cloning: units, the specification's fanout limit, and the fanout that a failing path may keep
+set clone_units {^(gen_lane\[[0-9]+\]\.u_lane|u_linear_layer|u_round_sequencer)\.}
+set fanout_limit 32
+set failing_fanout 16
+
+# Hold margin at both corners in ps, for every repair after the tree
+set hold_margin 15
+
+# RVT cells, slower than the synthesized LVT and SLVT, serve only power recovery
+set recovery_cells {*_ASAP7_75t_R}
+
 # Cells the tools must not pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
@@ -39,17 +50,24 @@ proc load_stage {} {
   puts "stage $::env(STAGE): read $::env(INPUT_DB)"
 }
 
-# Read Liberty for each corner (ss, ff) and the functional constraints
-proc load_timing {corners} {
+# Read Liberty for each corner (ss, ff) and the functional constraints, or other ones
+proc load_timing {corners {sdc ""}} {
   set libs $::platform/lib/NLDM
+
+  # Add the RVT cells to the database ahead of their Liberty, which links to them
+  if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
+    read_lef -library $::platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  }
   set names {ss SS ff FF}
   set ::corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     set tag [dict get $names $corner]
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT RVT SLVT} {
       foreach file [glob $libs/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*] {
-        if {[string match *FAKE* $file]} continue
+        # The kit's later RVT FF file redefines cells whose arcs differ from the SS file, so
+        # only the versions that the platform itself reads are taken.
+        if {[string match *FAKE* $file] || [string match *250407* $file]} continue
         read_liberty -corner $corner $file
       }
     }
@@ -59,7 +77,8 @@ proc load_timing {corners} {
   }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
-  read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+  set_dont_use $::recovery_cells
+  read_sdc [expr {$sdc eq "" ? "$::env(PROJECT_ROOT)/constraints/func.sdc" : $sdc}]
 }
 
 # Fail on unclocked registers, undelayed ports, and once the chains are stitched on unconstrained endpoints

@@ -31,6 +31,7 @@ set groups {
   second     *third_rows*
   third      *fourth_value*
   fourth     *fifth_value*
+  fifth      *finished_value*
   digest     *gen_digest*
   partial    *partial_*
   control    *token*
