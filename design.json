@@ -64,7 +64,8 @@
       "+test=config +seed=5",
       "+test=core_reset +seed=6",
       "+test=fabric_reset +seed=7",
-      "+test=both_resets +seed=8"
+      "+test=both_resets +seed=8",
+      "+test=reset_sweep +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -411,6 +411,8 @@ module smu_tb;
   constants_t model_constants;
 
   localparam real HCLK_PERIOD_NS = 2.5;
+  localparam int CORE_RESET_CYCLES = 9;
+  localparam int FABRIC_RESET_CYCLES = 4;
   localparam string MODEL_FILE = "model/poseidon2.py";
   localparam string PERMUTE_FILE = "tests/cases/poseidon2_permute.txt";
   localparam string COMPRESS_FILE = "tests/cases/poseidon2_compress.txt";
@@ -830,6 +832,7 @@ module smu_tb;
   ready_mode_t egress_mode = READY_HOLD;
   int egress_ready_percent = 50;
   longint unsigned egress_taken = 0;
+  int context_results [4] = '{0, 0, 0, 0};
   bit egress_pending = 0;
   logic [265:0] egress_offer;
 
@@ -869,6 +872,7 @@ module smu_tb;
       return;
     end
     entry = reference.expected_beats[context_id].pop_front();
+    context_results[context_id]++;
     checks++;
     if (entry.depth != 7'(depth) || entry.last != last || entry.digest != data)
       fail($sformatf("result beat of context %0d: got depth %0d last %0d %s, expected depth %0d last %0d %s",
@@ -1356,19 +1360,68 @@ module smu_tb;
     write_expect(CTRL, {28'b0, value}, 0, "CTRL");
   endtask
 
-  task automatic apply_core_reset(int cycles);
+  // Count the rising edges that sample a reset low, so that each reset is held
+  // for exactly its length and no race with the monitors can add a cycle
+  task automatic wait_core_reset(int cycles);
+    int low;
+    low = 0;
+    while (low < cycles) begin
+      @(core_sample);
+      if (!core_rst_n)
+        low++;
+    end
+  endtask
+
+  task automatic wait_fabric_reset(int cycles);
+    int low;
+    low = 0;
+    while (low < cycles) begin
+      @(hclk_sample);
+      if (!hresetn)
+        low++;
+    end
+  endtask
+
+  task automatic apply_core_reset(int cycles = CORE_RESET_CYCLES);
     core_reset_active = 1;
-    while (core_low_samples < cycles || core_rst_n) @(core_sample);
+    wait_core_reset(cycles);
     core_reset_active = 0;
+  endtask
+
+  task automatic apply_fabric_reset(int cycles = FABRIC_RESET_CYCLES);
+    fabric_reset_active = 1;
+    wait_fabric_reset(cycles);
+    fabric_reset_active = 0;
+  endtask
+
+  // Assert both resets together and hold both for the longer of the two
+  // lengths, then release each after its own extra cycles
+  task automatic hold_both_resets();
+    core_reset_active = 1;
+    fabric_reset_active = 1;
+    fork
+      wait_core_reset(CORE_RESET_CYCLES);
+      wait_fabric_reset(FABRIC_RESET_CYCLES);
+    join
+  endtask
+
+  task automatic apply_both_resets(int core_extra = 0, int fabric_extra = 0);
+    hold_both_resets();
+    fork
+      begin
+        core_cycles(core_extra);
+        core_reset_active = 0;
+      end
+      begin
+        hclk_cycles(fabric_extra);
+        fabric_reset_active = 0;
+      end
+    join
   endtask
 
   // Both resets from time zero, then load the table and enable
   task automatic start_run();
-    core_reset_active = 1;
-    fabric_reset_active = 1;
-    core_cycles(9);
-    fabric_reset_active = 0;
-    core_reset_active = 0;
+    apply_both_resets();
     core_cycles(2);
     bench_started = 1;
     egress_mode = READY_ALWAYS;
@@ -1574,6 +1627,8 @@ module smu_tb;
 
   task automatic run_backpressure();
     longint unsigned taken_before;
+    longint unsigned taken_results;
+    logic [63:0] flood_key;
     int low_run;
     egress_mode = READY_RANDOM;
     egress_ready_percent = 40;
@@ -1609,6 +1664,45 @@ module smu_tb;
     core_cycles(4000);
     egress_mode = READY_ALWAYS;
     drain("backpressure");
+
+    // Every context walks 19 folds, 84 results against 63 entries, before
+    // context 1 floods its queue behind the stalled engine.
+    $display("bench: core reset, then results held until the egress buffer, the engine and the ingress stall");
+    apply_core_reset();
+    egress_mode = READY_HOLD;
+    taken_results = egress_taken;
+    for (int c = 0; c < 4; c++) begin
+      logic [61:0] offset;
+      offset = traffic.random_offset();
+      offset[7:0] = 0;
+      traffic.send_update({2'(c), offset[61:20], 1'b0, offset[18:0]}, traffic.random_value());
+      traffic.send_update({2'(c), offset[61:20], 1'b1, offset[18:0]}, traffic.random_value());
+      if (c == 1)
+        flood_key = {2'(c), offset[61:20], 1'b1, offset[18:0]};
+    end
+    core_cycles(9000);
+    for (int i = 1; i <= 36; i++)
+      traffic.send_update({2'd1, flood_key[61:8], 8'(i)}, traffic.random_value());
+    low_run = 0;
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      @(core_sample);
+      if (s_axis_tready)
+        low_run = 0;
+      else
+        low_run++;
+    end
+    reference.walk_all();
+    check(egress_taken == taken_results && m_axis_tvalid === 1'b1,
+          $sformatf("egress full: %0d results taken while held, m_axis_tvalid %b", egress_taken - taken_results,
+                    m_axis_tvalid));
+    check(reference.expected_total() > 64, $sformatf("egress full: only %0d results due", reference.expected_total()));
+    check(low_run >= 2000 && traffic.beats.size() > 0,
+          $sformatf("egress full: s_axis_tready low for the last %0d cycles with %0d beats waiting", low_run,
+                    traffic.beats.size()));
+    $display("bench: %0d results due while held, tready low for the last %0d cycles with %0d beats waiting",
+             reference.expected_total(), low_run, traffic.beats.size());
+    egress_mode = READY_ALWAYS;
+    drain("egress buffer full");
   endtask
 
   task automatic run_config();
@@ -1756,7 +1850,7 @@ module smu_tb;
     check_counters("before the idle core reset");
     while (!s_axis_tready) @(core_sample);
     traffic.send_update({2'd1, 52'h1, 10'h2}, traffic.random_value());
-    apply_core_reset(9);
+    apply_core_reset();
     $display("bench: %0d beats taken in the first edges of the idle reset and discarded", discarded_beats);
     traffic.send_update({2'd1, 52'h1, 10'h0}, traffic.random_value());
     wait (core_rst_n);
@@ -1782,7 +1876,7 @@ module smu_tb;
     id = traffic.ahb_issue(0, FRAME_ERRORS, 0);
     taken_before = ingress_taken;
     while (ingress_taken < taken_before + 8 || !s_axis_tready || traffic.beats.size() < 2) @(core_sample);
-    apply_core_reset(9);
+    apply_core_reset();
     check(traffic.beats.size() == 0, "core reset: the driver still holds beats");
     $display("bench: %0d beats taken in the first edges of the reset and discarded", discarded_beats);
     traffic.send_update({2'd1, 52'h1, 10'h3}, traffic.random_value());
@@ -1824,9 +1918,7 @@ module smu_tb;
     for (int i = 0; i < 30; i++)
       traffic.send_update({2'(i % 4), 52'h3, 10'(i)}, traffic.random_value());
     core_cycles(300);
-    fabric_reset_active = 1;
-    hclk_cycles(2);
-    fabric_reset_active = 0;
+    apply_fabric_reset();
     core_cycles(400);
     check(traffic.beats.size() > 0, "hresetn: updates still taken after ENABLE was cleared");
     wait_status(5'h03, 5'h03, "hresetn stops the core");
@@ -1836,7 +1928,7 @@ module smu_tb;
     // write and read in the first cycle after hresetn
     $display("bench: write and read in the first hclk cycle after hresetn");
     fabric_reset_active = 1;
-    hclk_cycles(2);
+    wait_fabric_reset(FABRIC_RESET_CYCLES);
     id = traffic.ahb_issue(1, CTRL, 32'h3);
     id = traffic.ahb_issue(0, CTRL, 0);
     fabric_reset_active = 0;
@@ -1855,9 +1947,7 @@ module smu_tb;
     row_value = traffic.random_value();
     for (int word = 0; word < 7; word++)
       write_expect(DEFAULTS | 12'(50 << 5) | 12'(word << 2), row_value[word], 0, "staging");
-    fabric_reset_active = 1;
-    hclk_cycles(2);
-    fabric_reset_active = 0;
+    apply_fabric_reset();
     row_value = traffic.random_value();
     for (int word = 0; word < 8; word++)
       write_expect(DEFAULTS | 12'(50 << 5) | 12'(word << 2), row_value[word], 0, "row 50 after hresetn");
@@ -1868,9 +1958,7 @@ module smu_tb;
     $display("bench: hresetn during a handshake");
     id = traffic.ahb_issue(0, DEFAULTS | 12'h40, 0);
     hclk_cycles(2);
-    fabric_reset_active = 1;
-    hclk_cycles(2);
-    fabric_reset_active = 0;
+    apply_fabric_reset();
     read_expect(DEFAULTS | 12'h44, 32'hFFFF_FFFF, reference.defaults_table[2][1], 0, "read after a cut handshake");
 
     // both resets, then the first cycle
@@ -1878,9 +1966,7 @@ module smu_tb;
     set_ctrl(4'h1);
     traffic.send_update({2'd2, 62'h1}, traffic.random_value());
     core_cycles(100);
-    core_reset_active = 1;
-    fabric_reset_active = 1;
-    core_cycles(9);
+    hold_both_resets();
     core_reset_active = 0;
     id = traffic.ahb_issue(1, CTRL, 32'h1);
     id = traffic.ahb_issue(0, CTRL, 0);
@@ -1909,13 +1995,11 @@ module smu_tb;
     // Count core offsets from the issue, because the reset takes two or three edges to act.
     if (core_domain) begin
       core_cycles(offset);
-      apply_core_reset(9);
+      apply_core_reset();
     end else begin
       while (!(data_busy && data_request.address == (DEFAULTS | 12'(row << 5) | 12'h1C))) @(hclk_sample);
       hclk_cycles(offset);
-      fabric_reset_active = 1;
-      hclk_cycles(2);
-      fabric_reset_active = 0;
+      apply_fabric_reset();
     end
     ahb_wait(id, response);
     cut_outcomes[response.abandoned ? 2 : response.error ? 1 : 0]++;
@@ -1945,14 +2029,10 @@ module smu_tb;
         traffic.send_update({2'(c), 52'h5, 10'(i * 8)}, traffic.random_value());
     end
     core_cycles($urandom_range(3000, 500));
-    core_reset_active = 1;
-    fabric_reset_active = 1;
-    core_cycles(9);
     if ($urandom_range(1))
-      core_reset_active = 0;
-    fabric_reset_active = 0;
-    core_cycles(1);
-    core_reset_active = 0;
+      apply_both_resets($urandom_range(6), 0);
+    else
+      apply_both_resets(0, $urandom_range(3));
     check(traffic.beats.size() == 0, "both resets: driver not cleared");
     wait_status(5'h11, 5'h01, "both resets");
     read_expect(CTRL, 32'hFFFF_FFFF, 0, 0, "CTRL after both resets");
@@ -1995,6 +2075,69 @@ module smu_tb;
     check_counters("both resets, end");
   endtask
 
+  // Wait until each context has sent the given number of results more
+  task automatic wait_results(int counts [4], string what, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (context_results[0] < counts[0] || context_results[1] < counts[1] || context_results[2] < counts[2] ||
+           context_results[3] < counts[3]) begin
+      @(core_sample);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: results missing after %0d cycles: %0d %0d %0d %0d per context", what, waited,
+                       counts[0] - context_results[0], counts[1] - context_results[1],
+                       counts[2] - context_results[2], counts[3] - context_results[3]));
+        return;
+      end
+    end
+  endtask
+
+  // Each core reset lands a step later in the engine's work, and fresh traffic
+  // follows at once. A walk of 61 folds puts the reset in the third compression
+  // of every context, and an empty batch puts it in the root merge.
+  localparam int SWEEP_RESETS = 100;
+  localparam int SWEEP_STEP = 4;
+  localparam int SWEEP_SPAN = 400;
+
+  task automatic run_reset_sweep();
+    int offset;
+    int counts [4];
+    egress_mode = READY_RANDOM;
+    egress_ready_percent = 80;
+    $display("bench: %0d core resets swept over %0d cycles of a permutation", SWEEP_RESETS, SWEEP_SPAN);
+    for (int i = 0; i < SWEEP_RESETS; i++) begin
+      offset = (SWEEP_STEP * i + int'(seed)) % SWEEP_SPAN;
+      counts = context_results;
+      if (i % 4 == 3) begin
+        traffic.send_flush();
+        counts[0] += 1;
+        counts[2] += 1;
+      end else begin
+        for (int c = 0; c < 4; c++) begin
+          traffic.send_update({2'(c), 1'b0, 61'(traffic.random_offset())}, traffic.random_value());
+          traffic.send_update({2'(c), 1'b1, 61'(traffic.random_offset())}, traffic.random_value());
+          counts[c] += 2;
+        end
+      end
+      wait_results(counts, $sformatf("sweep reset %0d", i));
+      if (failures + reference.failures > 0)
+        return;
+      core_cycles(offset);
+      apply_core_reset();
+      if (i % 25 == 24)
+        $display("bench: %0d resets done at %0.1f ns, %0d results checked", i + 1, $realtime, egress_taken);
+    end
+
+    $display("bench: a whole batch after the last reset");
+    for (int c = 0; c < 4; c++) begin
+      traffic.send_update({2'(c), 62'(c)}, traffic.random_value());
+      traffic.send_update({2'(c), 62'(c) + 62'd9}, traffic.random_value());
+    end
+    traffic.send_flush();
+    drain("reset sweep");
+    check_counters("reset sweep");
+  endtask
+
   //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
@@ -2026,6 +2169,7 @@ module smu_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "both_resets": run_both_resets();
+      "reset_sweep": run_reset_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
