@@ -115,7 +115,7 @@ proc drive_group {net sinks x y name} {
     set size [expr {[llength $group] > 8 ? "x4" : "x2"}]
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster ${cell}${size}_ASAP7_75t_L] "${name}_$kind"]
     [$driver findITerm A] connect $net
-    set driven [odb::dbNet_create $block "${name}_$kind"]
+    set driven [odb::dbNet_create $block "${name}_${kind}_out"]
     [$driver findITerm Y] connect $driven
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED

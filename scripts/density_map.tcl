@@ -14,6 +14,7 @@ gui::set_heatmap Placement GridY 5
 gui::set_heatmap Placement ShowLegend 1
 gui::set_heatmap Placement rebuild
 set die [[ord::get_db_block] getDieArea]
-save_image -resolution 0.25 -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] $::env(IMAGE)
 puts "density map: wrote $::env(IMAGE)"
 exit

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is setup and hold at the SS corner
+with 5% OCV and 27 ps setup uncertainty (8 ps hold), in ps. Stage names are those of flow/.
+Rows without a record decided nothing new.
+
+.. table::
+
+   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
+   run  RTL                    stage         WNS       TNS         hold WNS  overflow  DRC    cell area   record
+   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
+   01   full-width matrix      place         -394.8    -812,372    19.6      n/a       n/a    14,126 um2  01-first-placement.rst
+   02   half-width matrix      place         -345.9    -468,161    19.8      n/a       n/a    11,639 um2  02-half-width-matrix.rst
+   03a  registered selects     place+repair  -13.5     -1,068      n/a       n/a       n/a    n/a         03-registered-writeback.rst
+   03b  registered write-back  place+repair  -34.9     -2,337      17.8      n/a       n/a    11,963 um2  03-registered-writeback.rst
+   04   registered selects     place+repair  -29.8     -4,831      19.8      n/a       n/a    11,880 um2  04-placement-with-repair.rst
+   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
+
+Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
+cloning and the placement stage's setup repair and leakage recovery.
