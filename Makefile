@@ -46,7 +46,7 @@ ingress-test:
 
 # Testbench and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Flow through placement, then the floorplan, scan and constraint checks
 place:

@@ -59,8 +59,8 @@ Serious
        compressor alone can miss setup.
      - The stages are cut by delay, about 430 ps of logic each. The compressor stops at two
        carry-save rows that the reduction folds directly, so no stage holds a 62-bit add.
-     - ``scripts/lane_stage_timing.sh`` (unit estimate) and run 02. runs/ record of the
-       placement with repair (pending)
+     - ``scripts/lane_stage_timing.sh`` (unit estimate), run 02 (280 ps) and run 04 (99.4 ps
+       after leakage recovery), measured by ``scripts/lane_stage_slack.tcl``
    * - R6
      - The north row put 114.75 um of macros and channels into 123 um and left DF facing an
        8.25 um gap. The south row needed 81.5 um in 80, and the dispatcher channel was 14.56 um
@@ -72,8 +72,8 @@ Serious
      - Both lanes, the linear layer and the round sequencer, 32,000 of 47,000 cells, in a
        137 x 57 um band start at 64% before the clock tree, hold and repair buffers.
      - Lane 1 and the round constants move south-east of ST3.
-     - ``scripts/density_map.tcl`` and ``scripts/region_utilization.tcl``. runs/ record of the
-       placement with repair (pending)
+     - ``scripts/density_map.tcl`` and ``scripts/region_utilization.tcl``, run 04 (centre band
+       58.2%, south-east 37.0%)
    * - R8
      - The cell estimate left out hold buffers. The 1,868 macro inputs with a 50 ps hold need two
        to five buffers each, and scan adds about one for every four flops, so the placed count
@@ -81,8 +81,8 @@ Serious
      - Hold buffers are counted, the SRAM clock pins hang on the register tree after clock-tree
        synthesis, and the registers beside the macro pins are removed, since a read needs about
        400 ps of 909.
-     - ``scripts/cell_count.tcl``, runs 01 and 02. runs/ record of the placement with repair
-       (pending)
+     - ``scripts/cell_count.tcl``, runs 01, 02 and 04 (hold buffers counted apart; the count
+       after the clock tree and hold repair is not recorded yet)
    * - C1
      - With the asynchronous assertion of ``core_rst_n`` used directly, flops with a synchronous
        reset on either side of a clock edge can see it at different edges, and a defaults row's
@@ -193,12 +193,12 @@ Found in the build
        by 346 ps after placement.
      - The selects are decoded a cycle early into registered selects, duplicated per unit,
        context and element and kept apart in synthesis.
-     - Run 02 (before). ``tests/perm/run.sh`` (same cycle counts). runs/ record of the placement
-       with repair (pending)
+     - Run 02 (before) and run 04 (after, no control decode on a failing path).
+       ``tests/perm/run.sh`` (same cycle counts)
    * - B3
      - The lane's stages are unbalanced: their worst setup slack spread over 147.5 ps in the unit
        estimate and 280 ps after the first placement, against the specification's 100 ps.
      - The squarer, narrower stage registers and the canonical step inside the cube gave every
-       stage margin but did not close the spread. Open.
-     - ``scripts/lane_stage_timing.sh`` and run 02. runs/ record of the placement with repair
-       (pending)
+       stage margin. After placement, leakage recovery swaps cells on lane paths with slack one
+       Vt slower, which brings the stages together.
+     - ``scripts/lane_stage_timing.sh``, run 02 (280 ps) and run 04 (99.4 ps, no margin left)

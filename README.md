@@ -39,7 +39,7 @@ cargo with access to crates.io.
 This is what `.ci/run` calls after installing its packages. It runs the model's tests, the
 cross-check against the pinned Plonky3 crates, the schedule model, the unit tests of the lane,
 permutation engine, stack sequencer, configuration block and ingress dispatcher, `signoff run
-signoff/smu.toml --only lock,design,bench,mutants`, the flow through placement (which fails on an
+signoff/smu.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the floorplan and scan check, and `signoff run --early` on the placed database. The last
 line counts the steps that passed and failed.
