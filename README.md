@@ -15,14 +15,55 @@ table is doc/design_review.rst and the integration notes are doc/integration.rst
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named (records in runs/), all on the RTL of commit 01f34cb, which is
+unchanged up to this README's commit. Timing is func mode at
+SS with 5% OCV and 27 ps setup uncertainty; runs before the clock tree use ideal clocks.
+
+| target (specification) | limit | measured | source |
+|---|---|---|---|
+| core clock, setup at SS | 909 ps, WNS >= 0 | -29.8 ps after placement repair; -88.9 ps after the clock tree and one repair pass | runs 04, 05 |
+| hold at FF | WNS >= 0 | -27.4 ps after the clock tree and hold repair (SS -12.9 ps) | run 05 |
+| placed timing (trial netlist) | within 45 ps of the period | -29.8 ps | run 04 |
+| throughput, sustained workload | at most 112 cycles per compression | 106.84 | bench run workload (signoff bench check) |
+| S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
+| lane stage balance | worst setup slacks within 100 ps | 99.4 ps after placement | run 04 |
+| fanout after cloning | at most 32 sinks | 32 (324 registers cloned) | run 04 |
+| SLVT share | at most 28% of cells | 5.7% after placement, 6.5% after the clock tree | runs 04, 05 |
+| outline | rectangle 1.6:1 at 53% starting utilization | core 259.6 x 162.3 um, die 261.8 x 164.4 um, 53.0% | floorplan of run 05 |
+| size | about 52,000 placed cells (ceiling 104,000) | 81,536 synthesized, 87,525 placed, 102,382 after the tree with 13,278 hold buffers | runs 04, 05 |
+| pins | ingress west, egress east, clocks, resets, AHB north | as placed, checked by scripts/check_floorplan.tcl | run 04 |
+| signal layers | M1 to M7 | routing not run yet | |
+| static IR drop | 3% per rail, 3 mW per macro | not measured yet | |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | signoff mutants check |
+| coverage | 90% of lines and branches | 99.8% and 98.8% | signoff coverage check |
 
 The block is not signed off. What is closed and what is open is listed below the table, and each
 miss of a full sign-off run stands in signoff/pending.
 
 ## Status
 
-STATUS_TEXT
+Closed: the reference model (cross-checked with p3-koala-bear 0.8.0 on 4,096 permutations), the
+RTL of every unit at full size with two lanes, the self-checking testbench with nine runs, the
+unit tests, mutants and coverage, the constraints for both modes, and the flow through placement
+with register cloning, scan stitching (16 chains) and timing within the 45 ps target.
+
+Open:
+- The clock tree and its repair (run 05) leave setup at SS 88.9 ps short and hold 27.4 ps short
+  at FF, with 13,278 hold buffers. Routing, fill, GDS, the hand-off views and a full sign-off run
+  have not been reached, so nothing is signed off and there is no signoff/pending list from a full
+  run yet. The flow's stages for them exist (flow/5_1_global_route.tcl to flow/6_final.tcl) but
+  have not completed on this design.
+- The design is 87,525 placed cells against a plan of about 52,000. Two lanes are the fewest that
+  meet the throughput (one lane gives 180 cycles per compression in tests/perm), so LANES stays at
+  2. The linear layer is the largest unit (about 37,000 cells in its own synthesis).
+- The lane stage balance passes with 0.6 ps of margin.
+- Three mutants survive the testbench. Two change only behaviour that the specification leaves
+  free (a leaf starting one cycle late after a push, and a forward flag set for one cycle at the
+  first reset edge); the third (a lane-done flag of lane 1) looks equivalent but its proof did not
+  finish.
+- The four-state reset simulation runs on a flat Verilog copy elaborated by Yosys, because Icarus
+  cannot read some of the RTL's SystemVerilog forms.
+- RTL freeze is not declared.
 
 ## Required tools
 
