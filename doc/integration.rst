@@ -83,7 +83,8 @@ another clock, synchronize it there.
 Pins and power
 --------------
 
-The die is 261.36 x 164.16 um, with the core 259.2 x 162.0 um inset by 1.08 um on every side.
+The die is 261.8 x 164.4 um, with the core 259.6 x 162.3 um inset by 1.08 um on every side. The
+outline is recomputed from each synthesis until RTL freeze.
 The pins are placed on routing tracks clear of the power straps. The coordinates below are along
 the edge, from the die's south-west corner.
 

@@ -101,7 +101,7 @@ AHB-Lite configuration  ahb_config              registers, defaults window, hand
 The estimates come from each unit's own synthesis (Yosys mapped onto ASAP7 LVT at SS, before
 scan, placement and repair). The egress formatter was not synthesized alone. The plan came to
 about 47,000 synthesized cells with two lanes. The flow's synthesis of the whole block gives
-81,971 cells, and the linear layer holds almost half of them (section `Size`_).
+81,536 cells (run 04), and the linear layer holds almost half of them (section `Size`_).
 
 S-box lane
 ~~~~~~~~~~
@@ -452,20 +452,21 @@ Size
 
 The plan counted about 47,000 synthesized cells and, with hold buffers and scan, about 58,000
 placed cells. The design as built is much larger, mainly in the linear layer (section
-`Units and pipeline`_). Placement with timing repair, the clock tree and hold repair are still
-to be measured.
+`Units and pipeline`_). Two lanes are kept, because one lane gives 180 cycles per compression in
+the unit test of the engine and misses the goal of 112.
 
 ===============================================  ================  ==========================
 Figure                                           Value             Source
 ===============================================  ================  ==========================
-synthesized cells, macros aside                  81,971            flow synthesis
-placed cells, taps aside                         87,621            flow through placement
-utilization after placement, taps aside          56.4%             flow through placement
-setup WNS at SS after placement, ideal clocks    -167.5 ps         flow through placement
-placed cells after repair, clock tree and hold   to be measured
+synthesized cells, macros aside                  81,536            run 04
+placed cells, taps aside                         87,525            run 04
+utilization after placement, taps counted        57.0%             run 04
+setup WNS at SS after placement repair           -29.8 ps          run 04
+cells after the clock tree and hold repair       102,382           run 05
+hold buffers among them                          13,278            run 05
 ===============================================  ================  ==========================
 
-The first two placements and their causes are recorded in ``runs/`` (runs 01 and 02).
+The placements, the clock tree and the global route are recorded in ``runs/``.
 
 Floorplan
 ---------
@@ -473,8 +474,8 @@ Floorplan
 The outline is a rectangle, 1.6:1, long from west to east, at 53% starting utilization counting
 cells and macros. The flow sizes the core from the synthesized area on the row and site grid.
 The macros cover 6 x 33.25 x 46.8 + 2 x 16.72 x 84 = 12,146 um2, and the cells of the synthesis
-that sized the current floorplan cover 10,093 um2, so the core is
-(12,146 + 10,093) / 0.53 = 41,960 um2, which gives 259.2 x 162.0 um at 1.6:1. The die adds a
+that sized the current floorplan cover 10,193 um2, so the core is
+(12,146 + 10,193) / 0.53 = 42,149 um2, which gives 259.6 x 162.3 um at 1.6:1. The die adds a
 margin of 1.08 um on every side for the pins. The flow recomputes the outline from each synthesis
 until it is fixed at RTL freeze.
 
