@@ -93,6 +93,16 @@ before cloning, after cloning at global placement and after placement repair, th
 
 scripts/check_fanout.tcl passes: of 6,993 registers in those units the largest drives 32 sinks.
 
+The landed flow
+---------------
+
+After this run the cloning stage was changed to give each group driver's output net a name of
+its own (the netlist could not be written as Verilog otherwise). That changes the order in
+which the tools visit nets, and the same RTL at the same thread count (8) then placed with
+setup WNS -40.9 ps and TNS -20.5 ns at SS, 87,196 cells at 56.8%, a lane stage spread of 97.3 ps,
+a largest fanout of 32 and 5.8% SLVT. These are the figures of a clean run of ``.ci/run`` on
+commit b2d058a, and they are the ones that a rebuild gives. Both are within the 45 ps target.
+
 What remains
 ------------
 
