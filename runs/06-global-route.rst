@@ -22,13 +22,19 @@ resource here) with the signal layers limited to M7.
 
 .. table::
 
-   ========================  =========  ========
-   figure                    SS         FF
-   ========================  =========  ========
-   setup WNS                 -161.4 ps  165.2 ps
-   setup TNS                 -133 ns    0
-   hold WNS                  -24.8 ps   -45.9 ps
-   ========================  =========  ========
+   ==============================  =========  ========
+   figure                          SS         FF
+   ==============================  =========  ========
+   setup WNS after global route    -161.4 ps  165.2 ps
+   setup TNS after global route    -133 ns    0
+   hold WNS after global route     -24.8 ps   -45.9 ps
+   setup WNS after repair          -156.8 ps  165.2 ps
+   setup TNS after repair          -128 ns    0
+   hold WNS after repair           30.3 ps    1.8 ps
+   ==============================  =========  ========
+
+The repair with global-route parasitics (about 31 minutes) closed hold at both corners but
+moved setup at SS by only 4.6 ps.
 
 With global-route parasitics, setup at SS is 72.5 ps worse than after the clock-tree repair of
 run 05, so the wire estimate at placement was optimistic for the long paths across the core.

@@ -21,8 +21,8 @@ SS with 5% OCV and 27 ps setup uncertainty; runs before the clock tree use ideal
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps, WNS >= 0 | -29.8 ps after placement repair; -88.9 ps after the clock tree and one repair pass | runs 04, 05 |
-| hold at FF | WNS >= 0 | -27.4 ps after the clock tree and hold repair (SS -12.9 ps) | run 05 |
+| core clock, setup at SS | 909 ps, WNS >= 0 | -29.8 ps after placement repair; -88.9 ps after the clock tree; -156.8 ps at global route after repair | runs 04, 05, 06 |
+| hold at FF | WNS >= 0 | 1.8 ps at global route after repair (SS 30.3 ps); -27.4 ps after the clock tree | runs 05, 06 |
 | placed timing (trial netlist) | within 45 ps of the period | -29.8 ps in run 04; -40.9 ps in a clean CI run of the landed flow | run 04 |
 | throughput, sustained workload | at most 112 cycles per compression | 106.84 | bench run workload (signoff bench check) |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
@@ -48,9 +48,10 @@ unit tests, mutants and coverage, the constraints for both modes, and the flow t
 with register cloning, scan stitching (16 chains) and timing within the 45 ps target.
 
 Open:
-- The clock tree and its repair (run 05) leave setup at SS 88.9 ps short and hold 27.4 ps short
-  at FF, with 13,278 hold buffers. Routing, fill, GDS, the hand-off views and a full sign-off run
-  have not been reached, so nothing is signed off and there is no signoff/pending list from a full
+- Setup at SS misses by 88.9 ps after the clock tree (run 05) and by 156.8 ps with global-route
+  parasitics after repair (run 06); hold is met at global route, with 13,278 hold buffers from
+  the clock-tree stage. Global routing has no overflow. Detailed routing, fill, GDS, the hand-off
+  views and a full sign-off run have not been completed, so nothing is signed off and there is no signoff/pending list from a full
   run yet. The flow's stages for them exist (flow/5_1_global_route.tcl to flow/6_final.tcl) but
   have not completed on this design.
 - The design is 87,525 placed cells against a plan of about 52,000. Two lanes are the fewest that
