@@ -12,10 +12,13 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name ${port}_buffer
 }
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout. repair_design passes over nets under case analysis,
+# so the scan controls are freed for it, or scan_en drives every flop from one buffer.
 estimate_parasitics -placement
 report_slack
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_slack
 
 # Legalize, so that timing repair sees the real wires

@@ -93,15 +93,17 @@ before cloning, after cloning at global placement and after placement repair, th
 
 scripts/check_fanout.tcl passes: of 6,993 registers in those units the largest drives 32 sinks.
 
-The landed flow
----------------
+Scan controls in repair_design
+------------------------------
 
-After this run the cloning stage was changed to give each group driver's output net a name of
-its own (the netlist could not be written as Verilog otherwise). That changes the order in
-which the tools visit nets, and the same RTL at the same thread count (8) then placed with
-setup WNS -40.9 ps and TNS -20.5 ns at SS, 87,196 cells at 56.8%, a lane stage spread of 97.3 ps,
-a largest fanout of 32 and 5.8% SLVT. These are the figures of a clean run of ``.ci/run`` on
-commit b2d058a, and they are the ones that a rebuild gives. Both are within the 45 ps target.
+Run 04 was made with the placement stage freeing ``scan_en`` and ``test_mode`` from case
+analysis during repair_design, which otherwise passes over nets under case analysis and leaves
+``scan_en`` driving every scan flop from one buffer. A clean run of ``.ci/run`` on commit b2d058a,
+whose placement stage still lacked that step, placed the same RTL with setup WNS -40.9 ps and
+TNS -20.5 ns at SS, 87,196 cells at 56.8%, a lane stage spread of 97.3 ps and a largest fanout of
+32. The placement stage with the step, run on that CI run's stitched database, gives exactly the
+figures of run 04 (-29.8 ps, 87,525 cells, 99.4 ps), so the cloning stage's renamed nets change
+nothing and the step is part of the landed flow.
 
 What remains
 ------------

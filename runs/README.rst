@@ -15,7 +15,7 @@ Rows without a record decided nothing new.
    03a  registered selects     place+repair  -13.5     -1,068      n/a       n/a       n/a    n/a         03-registered-writeback.rst
    03b  registered write-back  place+repair  -34.9     -2,337      17.8      n/a       n/a    11,963 um2  03-registered-writeback.rst
    04   registered selects     place+repair  -29.8     -4,831      19.8      n/a       n/a    11,880 um2  04-placement-with-repair.rst
-   04b  landed flow, CI        place+repair  -40.9     -20,523     19.8      n/a       n/a    11,768 um2  04-placement-with-repair.rst
+   04b  scan controls held     place+repair  -40.9     -20,523     19.8      n/a       n/a    11,768 um2  04-placement-with-repair.rst
    05   registered selects     cts+repair    -88.9     -52,932     -27.4     n/a       n/a    13,048 um2  05-clock-tree.rst
    06   registered selects     global route  -156.8    -128,006    1.8       0         n/a    13,048 um2  06-global-route.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================

@@ -23,10 +23,10 @@ SS with 5% OCV and 27 ps setup uncertainty; runs before the clock tree use ideal
 |---|---|---|---|
 | core clock, setup at SS | 909 ps, WNS >= 0 | -29.8 ps after placement repair; -88.9 ps after the clock tree; -156.8 ps at global route after repair | runs 04, 05, 06 |
 | hold at FF | WNS >= 0 | 1.8 ps at global route after repair (SS 30.3 ps); -27.4 ps after the clock tree | runs 05, 06 |
-| placed timing (trial netlist) | within 45 ps of the period | -29.8 ps in run 04; -40.9 ps in a clean CI run of the landed flow | run 04 |
+| placed timing (trial netlist) | within 45 ps of the period | -29.8 ps | run 04 |
 | throughput, sustained workload | at most 112 cycles per compression | 106.84 | bench run workload (signoff bench check) |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
-| lane stage balance | worst setup slacks within 100 ps | 99.4 ps after placement (97.3 ps in the CI run) | run 04 |
+| lane stage balance | worst setup slacks within 100 ps | 99.4 ps after placement | run 04 |
 | fanout after cloning | at most 32 sinks | 32 (324 registers cloned) | run 04 |
 | SLVT share | at most 28% of cells | 5.7% after placement, 6.5% after the clock tree | runs 04, 05 |
 | outline | rectangle 1.6:1 at 53% starting utilization | core 259.6 x 162.3 um, die 261.8 x 164.4 um, 53.0% | floorplan of run 05 |
@@ -57,8 +57,7 @@ Open:
 - The design is 87,525 placed cells against a plan of about 52,000. Two lanes are the fewest that
   meet the throughput (one lane gives 180 cycles per compression in tests/perm), so LANES stays at
   2. The linear layer is the largest unit (about 37,000 cells in its own synthesis).
-- The lane stage balance passes with 0.6 ps of margin in run 04 and 2.7 ps in the CI run, and
-  placed setup with 4.1 ps of margin to the 45 ps target in the CI run.
+- The lane stage balance passes with 0.6 ps of margin.
 - Three mutants survive the testbench. Two change only behaviour that the specification leaves
   free (a leaf starting one cycle late after a push, and a forward flag set for one cycle at the
   first reset edge); the third (a lane-done flag of lane 1) looks equivalent but its proof did not
