@@ -15,7 +15,7 @@ table is doc/design_review.rst and the integration notes are doc/integration.rst
 
 ## Targets and results
 
-Figures come from the runs named (records in runs/), all on the RTL of commit 01f34cb, which is
+Figures come from the runs named (records in runs/), all on the RTL of commit 8825864, which is
 unchanged up to this README's commit. Timing is func mode at
 SS with 5% OCV and 27 ps setup uncertainty; runs before the clock tree use ideal clocks.
 
