@@ -61,12 +61,39 @@ set position(ST3) [list [snap_x [expr {[lindex $position(ST2) 0] + $width(ST2) +
 set position(EG) [list [snap_x [expr {$core_width - $width(EG)}] 0] \
   [snap_y [expr {($core_height - $height(EG)) / 2}] 0] R0]
 
-# Place and fix each macro
+# Find the M4 track grid and the height of each SRAM's first M4 signal pin centre
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin - track_pitch
+proc pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} { return [expr {([$box yMin] + [$box yMax]) / 2}] }
+      }
+    }
+  }
+  error "macro [$master getName] has no M4 signal pin"
+}
+
+# Place and fix each macro. fakeram7_64x256 has a pin on every M4 track of its edge, so its
+# pins must lie on the tracks or the router finds no way in (DRT-0255). Each macro therefore
+# steps down its row grid (up on the south edge) until they do, which the row height and the
+# track pitch allow within 2.16 um.
 foreach {label name master} $sram_instances {
   lassign $position($label) x y orient
   set inst $macro($label)
+  set centre [pin_centre [$inst getMaster]]
+  set step [expr {$y == 0 ? $row_height : -$row_height}]
+  for {set tries 0} {$tries < 8} {incr tries} {
+    set bottom [ord::microns_to_dbu [expr {$core_y + $y}]]
+    if {($bottom + $centre - $track_origin) % $track_pitch == 0} break
+    set y [expr {$y + $step}]
+  }
+  if {$tries == 8} {
+    error "macro $label: no row position puts its M4 pins on the tracks"
+  }
   $inst setOrient $orient
-  $inst setLocation [ord::microns_to_dbu [expr {$core_x + $x}]] [ord::microns_to_dbu [expr {$core_y + $y}]]
+  $inst setLocation [ord::microns_to_dbu [expr {$core_x + $x}]] $bottom
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "macro %-3s %-40s %s at (%.3f %.3f) to (%.3f %.3f)" $label $name $orient \

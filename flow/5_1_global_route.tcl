@@ -4,8 +4,10 @@ load_stage
 set ::clock_tree_built 1
 load_timing {ss ff}
 
-# Route signals up to M7, the specification's top layer, and clocks from M4
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Route signals and clocks on M2 to M7, M7 being the specification's top layer. Clocks may use
+# M2 and M3 too, so that the SRAM clock pins, M4 shapes between data pins on every track, can
+# also be reached from below.
+set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 file mkdir $build/reports

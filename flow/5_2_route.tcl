@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 load_timing {ss ff}
 
 # Route up to M7 from the global routing guides
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 file mkdir $build/reports
 detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -32,10 +32,20 @@ foreach inst [$block getInsts] {
   dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup, then hold with scan_en free for the shift paths, and legalize
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Repair setup only where few endpoints fail, since a wider miss belongs to the stages before routing.
+# Then repair hold with scan_en free for the shift paths, and legalize.
+set failing 0
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack < 0} { incr failing }
+}
+set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+if {$failing <= 200} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+} else {
+  puts "eco: $failing setup endpoints fail, setup left to the stages before routing"
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
@@ -60,6 +70,10 @@ foreach net [dict keys $touched] {
 }
 puts "eco: $added cells added, [dict size $touched] nets to route again"
 global_route -end_incremental
+if {[dict size $touched] == 0} {
+  save_stage
+  exit
+}
 detailed_route \
   -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
 extract 6_1_eco_after

@@ -36,11 +36,11 @@ SDC_FAULTS := STA-0(349|354|363|366|471)
 .PHONY: synth floorplan place cts route final views clean check reports FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_6_scan.odb
-place: $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/reports/cloning.txt
+place: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/reports/cloning.txt
 cts: $(FLOW_BUILD)/4_2_repair.odb $(FLOW_BUILD)/reports/clock_cts.txt
 route: $(FLOW_BUILD)/5_2_route.odb
-final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/clock_final.txt \
-  $(FLOW_BUILD)/reports/3_4_place_layout.png $(FLOW_BUILD)/reports/6_final_layout.png
+final: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/clock_final.txt \
+  $(FLOW_BUILD)/reports/6_final_layout.png
 
 # A stamp holds the checksums of a step's sources and is rewritten only when they change,
 # so a step runs again when the content of its sources changes, not their dates.
@@ -102,6 +102,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/6_gds.log 2>&1
 	grep -E "^\[(ERROR|WARNING)\]" $(LOG)/6_gds.log || true
+	! grep -i "not found" $(LOG)/6_gds.log
 	test -s $@
 
 # Slack of each cloned register and its copies after placement repair
@@ -118,10 +119,10 @@ $(FLOW_BUILD)/reports/clock_final.txt: $(FLOW_BUILD)/6_final.odb
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | grep --line-buffered "^clock\|^core\|^hclk"
 	cp $(FLOW_BUILD)/reports/clock.txt $@
 
-# Layout pictures of the placed and the routed design
-$(FLOW_BUILD)/reports/%_layout.png: $(FLOW_BUILD)/%.odb
-	cd $(PROJECT_ROOT) && INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PIN) openroad -no_init -no_splash -gui scripts/layout_image.tcl 2>&1 | grep "layout image"
+# Layout picture of the final GDS, drawn by KLayout with the platform's layer colours
+$(FLOW_BUILD)/reports/6_final_layout.png: $(FLOW_BUILD)/6_final.gds
+	mkdir -p $(FLOW_BUILD)/reports
+	$(PIN) $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 900
 
 # Hand-off views, each timing view in a session of its own
 views: $(FLOW_BUILD)/6_final.gds
