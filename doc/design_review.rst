@@ -59,8 +59,8 @@ Serious
        compressor alone can miss setup.
      - The stages are cut by delay, about 430 ps of logic each. The compressor stops at two
        carry-save rows that the reduction folds directly, so no stage holds a 62-bit add.
-     - ``scripts/lane_stage_timing.sh`` (unit estimate), run 02 (280 ps) and run 04 (99.4 ps
-       after leakage recovery), measured by ``scripts/lane_stage_slack.tcl``
+     - ``scripts/lane_stage_timing.sh`` (unit estimate), run 02 (280 ps), run 04 (99.4 ps
+       after leakage recovery) and run 08 (80.2 ps), measured by ``scripts/lane_stage_slack.tcl``
    * - R6
      - The north row put 114.75 um of macros and channels into 123 um and left DF facing an
        8.25 um gap. The south row needed 81.5 um in 80, and the dispatcher channel was 14.56 um
@@ -201,4 +201,5 @@ Found in the build
      - The squarer, narrower stage registers and the canonical step inside the cube gave every
        stage margin. After placement, leakage recovery swaps cells on lane paths with slack one
        Vt slower, which brings the stages together.
-     - ``scripts/lane_stage_timing.sh``, run 02 (280 ps) and run 04 (99.4 ps, no margin left)
+     - ``scripts/lane_stage_timing.sh``, run 02 (280 ps), run 04 (99.4 ps, no margin left) and
+       run 08 (80.2 ps after placement of the frozen RTL)

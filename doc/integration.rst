@@ -83,20 +83,20 @@ another clock, synchronize it there.
 Pins and power
 --------------
 
-The die is 261.8 x 164.4 um, with the core 259.6 x 162.3 um inset by 1.08 um on every side. The
-outline is recomputed from each synthesis until RTL freeze.
+The die is 259.632 x 163.080 um (42,341 um2), with the core 257.472 x 160.920 um (41,432 um2)
+inset by 1.08 um on every side. This outline is fixed at RTL freeze.
 The pins are placed on routing tracks clear of the power straps. The coordinates below are along
 the edge, from the die's south-west corner.
 
 ============  =====  ====================  =============================================================
 Edge          Layer  Span (um)             Pins
 ============  =====  ====================  =============================================================
-west          M6     y = 41.0 to 123.0     ``s_axis_*`` (260 pins), over the span of the ingress buffer
-east          M6     y = 59.1 to 104.9     ``m_axis_*`` (268 pins), over the span of the egress buffer
+west          M6     y = 39.9 to 121.9     ``s_axis_*`` (260 pins), over the span of the ingress buffer
+east          M6     y = 56.7 to 102.5     ``m_axis_*`` (268 pins), over the span of the egress buffer
 north         M5     x = 139.7 to 144.8    ``core_clk`` and ``core_rst_n``, between ST1 and DF
-north         M5     x = 185.1 to 259.4    ``hclk``, ``hresetn``, the AHB-Lite ports and ``cfg_irq``
+north         M5     x = 185.1 to 257.6    ``hclk``, ``hresetn``, the AHB-Lite ports and ``cfg_irq``
                                            (89 pins), east of DF
-south         M5     x = 2.0 to 259.4      ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+south         M5     x = 2.0 to 257.6      ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
                                            (34 pins), ``scan_in[i]`` beside ``scan_out[i]``
 ============  =====  ====================  =============================================================
 

@@ -99,9 +99,10 @@ AHB-Lite configuration  ahb_config              registers, defaults window, hand
 ======================  ======================  =======================================  ======  ========
 
 The estimates come from each unit's own synthesis (Yosys mapped onto ASAP7 LVT at SS, before
-scan, placement and repair). The egress formatter was not synthesized alone. The plan came to
-about 47,000 synthesized cells with two lanes. The flow's synthesis of the whole block gives
-81,536 cells (run 04), and the linear layer holds almost half of them (section `Size`_).
+scan, placement and repair) of the RTL before the logic-depth changes of run 08. The egress
+formatter was not synthesized alone. The plan came to about 47,000 synthesized cells with two
+lanes. The flow's synthesis of the whole frozen block gives 79,652 cells (run 08), and the linear
+layer holds almost half of them (section `Size`_).
 
 S-box lane
 ~~~~~~~~~~
@@ -114,14 +115,17 @@ gated by the valid bit of the data that it captures.
 The operand register holds (x + c) mod p. The first multiply is a squarer, which forms each
 product x_i x_j (i < j) once at double weight and packs the rows of x_i and x_(i+16) into one,
 so its 16 rows reach two carry-save rows in six levels. The second multiply takes the square,
-which is below 2p but not canonical, as a 32-bit multiplicand against x (31 rows). Neither
-multiply forms the 62-bit product. The compressor tree stops at two carry-save rows, and the
+which is below 2p but not canonical, as a 32-bit multiplicand in radix-4 rows against x. Each
+pair of the square's bits picks 0, x, 2x or 3x, and 3x is registered beside the last operand
+delay stage, so the 16 rows reach two carry-save rows in six levels. Neither multiply forms the
+62-bit product. The compressor tree stops at two carry-save rows, and the
 reduction folds both rows directly with 2^31 = 2^24 - 1 mod p.
 
 =====  ============================================================================
 Stage  Work
 =====  ============================================================================
-1      operand register: add the round constant, subtract p once if needed
+1      operand register: the sum with the round constant and the sum less p side by side, picked
+       by the carry
 2      square: partial products compressed to two rows
 3      square: fold of the high parts, compressed to two rows
 4      square: 35-bit add
@@ -134,9 +138,10 @@ Stage  Work
 =====  ============================================================================
 
 Every stage's worst setup path must lie within 100 ps of every other's. The stages are cut by
-delay rather than by function, but the spread of their worst slack is 147.5 ps in the lane's own
-estimate (``scripts/lane_stage_timing.sh``) and 280 ps after the first placement (run 02), with
-the operand stage unable to give any of its 690 ps away. This target is still missed.
+delay rather than by function. After placement and repair the spread of their worst slack is
+80.2 ps (``scripts/lane_stage_slack.tcl``, run 08), but the lane's own estimate without placement
+(``scripts/lane_stage_timing.sh``) gives 151.3 ps, so the target is met only with the repair's
+sizing.
 
 Linear layer and round sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,7 +161,8 @@ Stage  Work
        and constant (internal), down to two rows per unit
 3      37-bit carry-propagate add
 4      fold bits 36 to 31, canonical result (the external layer is written here)
-5      internal layer only: add the partial-round result r, or form S - r for element 0
+5      internal layer only: add the held partial-round result r, or for element 0 form
+       S + r and S - r side by side and pick
 =====  ============================================================================
 
 A full round enters the first stage in the cycle its last lane result arrives and writes its
@@ -165,6 +171,10 @@ lane result, so that the fifth stage meets it, and element 0 (S - r) is forwarde
 the same cycle. The internal diagonal is applied with shifts and inversions and a constant per
 element that cancels their offsets. A start writes its data straight into its context's state
 and then asks for its initial layer like any other pass.
+
+The partial-round result is held from the lane's next-result output, the value that the lane's
+result register takes at the next edge, so it is in place a cycle early and no select leads the
+fifth-stage adders.
 
 The selects of the datapath are decoded one cycle early into registers, duplicated per unit,
 per context and per element (the first-stage select is one-hot with 64 registers), so that no
@@ -177,6 +187,11 @@ lane 0. Each cycle, every lane takes one element by this rule:
 1. Partial-round elements issue first, whichever context they belong to.
 2. Full-round elements of contexts 0 and 1 issue before those of contexts 2 and 3.
 3. Within a pair, the context whose current round began earlier goes first (one age bit a pair).
+
+The contexts that each lane may take are registered a cycle ahead, so the grant is a one-hot
+pick over four bits. The lowest pending element of every context is found beside it, and the
+operand select reaches the linear layer one-hot, per context and element. The matrix's pick of
+the next pass is one-hot in the same way.
 
 A context starts a permutation only when its state register is idle and it holds an egress entry.
 
@@ -458,26 +473,30 @@ the unit test of the engine and misses the goal of 112.
 ===============================================  ================  ==========================
 Figure                                           Value             Source
 ===============================================  ================  ==========================
-synthesized cells, macros aside                  81,536            run 04
-placed cells, taps aside                         87,525            run 04
-utilization after placement, taps counted        57.0%             run 04
-setup WNS at SS after placement repair           -29.8 ps          run 04
-cells after the clock tree and hold repair       102,382           run 05
-hold buffers among them                          13,278            run 05
+synthesized cells, macros aside                  79,652            run 08
+placed cells, taps aside                         82,398            run 08
+utilization after placement, taps counted        56.3%             run 08
+setup WNS at SS after placement repair           25.0 ps           run 08
+cells after the clock tree and hold repair       95,844            run 09
+hold buffers among them                          12,038            run 09
 ===============================================  ================  ==========================
 
-The placements, the clock tree and the global route are recorded in ``runs/``.
+The placements, the clock trees and the routing passes are recorded in ``runs/``, and the
+figures above are those of the frozen RTL.
 
 Floorplan
 ---------
 
 The outline is a rectangle, 1.6:1, long from west to east, at 53% starting utilization counting
 cells and macros. The flow sizes the core from the synthesized area on the row and site grid.
-The macros cover 6 x 33.25 x 46.8 + 2 x 16.72 x 84 = 12,146 um2, and the cells of the synthesis
-that sized the current floorplan cover 10,193 um2, so the core is
-(12,146 + 10,193) / 0.53 = 42,149 um2, which gives 259.6 x 162.3 um at 1.6:1. The die adds a
-margin of 1.08 um on every side for the pins. The flow recomputes the outline from each synthesis
-until it is fixed at RTL freeze.
+The macros cover 6 x 33.25 x 46.8 + 2 x 16.72 x 84 = 12,146 um2, and the cells of the frozen
+RTL's synthesis cover 9,832 um2, so the core is (12,146 + 9,832) / 0.53 = 41,468 um2, which gives
+257.5 x 160.9 um at 1.6:1 on the row and site grid. The die adds a margin of 1.08 um on every
+side for the pins. At RTL freeze the outline is fixed at a core of
+257.472 x 160.920 um (41,432 um2) and a die of 259.632 x 163.080 um (42,341 um2). The flow still
+derives it from the synthesis, which gives exactly these figures for the frozen RTL, and the
+sign-off configuration holds them as goals, so an RTL change that would move the outline fails
+sign-off until the floorplan stage is given the fixed figures.
 
 ::
 
@@ -499,12 +518,12 @@ Macro  Orient  x (um)    y (um)    Placement
 =====  ======  ========  ========  ===============================================
 IN0    MY      0         38.88     flush west, centred, pins facing the dispatcher
 IN1    R0      31.86     38.88     after a 15.1 um dispatcher channel
-ST0    MY      52.00     115.02    north row, flush north
-ST1    R0      100.39    115.02    15.1 um channel after ST0, pins facing it
-DF     R0      148.77    115.02    15.1 um channel after ST1
-ST2    MY      52.00     0         south row, flush south
-ST3    R0      100.39    0         15.1 um channel after ST2, pins facing it
-EG     R0      225.94    57.51     flush east, centred, pins facing the formatter
+ST0    MY      52.00     113.40    north row, at the north edge
+ST1    R0      100.39    113.40    15.1 um channel after ST0, pins facing it
+DF     R0      148.77    113.40    15.1 um channel after ST1
+ST2    MY      52.00     1.08      south row, at the south edge
+ST3    R0      100.39    1.08      15.1 um channel after ST2, pins facing it
+EG     R0      224.21    55.08     flush east, centred, pins facing the formatter
 =====  ======  ========  ========  ===============================================
 
 The margins follow from the macro sizes. In each row a stack macro ends at 52 + 33.25 = 85.25 um,
@@ -513,6 +532,11 @@ cells is at least 15 um wide (15.12 um, a site multiple) so that its rows get ta
 gaps narrower than that (IN1 to ST0 and ST2, 3.4 um, and the slivers at the core edge) carry soft
 blockages. Macros are placed only in R0 or MY, so that their M4 pins stay horizontal, with 2 um
 halos.
+
+The 64 x 256 macro has a signal pin on every M4 track of its pin edge, so the router reaches its
+pins only when they lie on the M4 track grid. Each macro is therefore moved by whole rows (up in
+the south row, down elsewhere) from its first position until its pins are on the tracks, which
+gives the y positions in the table.
 
 Lane 1 and the round constants sit south-east of ST3 so that the centre band starts near 50%
 utilization. After the first placement (before timing repair) the centre band was at 57%, the

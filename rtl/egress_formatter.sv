@@ -42,8 +42,31 @@ module egress_formatter (
 
   // Count entries from reservation until the beat leaves. The space flag
   // keeps one entry in hand because a start decided while the flag is
-  // sampled is reserved one cycle later.
-  assign claimed_next = claimed + {6'd0, egress_reserve} - {6'd0, beat_taken};
+  // sampled is reserved one cycle later. Both are formed for each outcome
+  // of the cycle and picked last, since m_axis_tready arrives late.
+  logic [6:0] claimed_up;
+  logic [6:0] claimed_down;
+  logic       space_next;
+
+  assign claimed_up = claimed + 7'd1;
+  assign claimed_down = claimed - 7'd1;
+
+  always_comb begin
+    case ({egress_reserve, beat_taken})
+      2'b10: begin
+        claimed_next = claimed_up;
+        space_next = claimed_up <= 7'd62;
+      end
+      2'b01: begin
+        claimed_next = claimed_down;
+        space_next = claimed_down <= 7'd62;
+      end
+      default: begin
+        claimed_next = claimed;
+        space_next = claimed <= 7'd62;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,7 +74,7 @@ module egress_formatter (
       egress_space <= 1'b1;
     end else begin
       claimed <= claimed_next;
-      egress_space <= claimed_next <= 7'd62;
+      egress_space <= space_next;
     end
   end
 

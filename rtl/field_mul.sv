@@ -10,7 +10,14 @@ module field_mul #(
   input  logic [STAGES-1:0]             stage_clock,
   input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
   input  logic [30:0]                   multiplier,
-  output logic [RESULT_WIDTH-1:0]       result
+  // Three times the multiplier, for the radix-4 rows of a multiply. A square
+  // leaves it unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [32:0]                   multiplier_triple,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [RESULT_WIDTH-1:0]       result,
+  // The value that the result register takes at the next enabled edge
+  output logic [RESULT_WIDTH-1:0]       result_next
 );
 
   localparam int PRODUCT_WIDTH = MULTIPLICAND_WIDTH + 31;
@@ -18,8 +25,9 @@ module field_mul #(
   // Fold sums stay below 2^35 for multiplicands of 31 or 32 bits
   localparam int FOLD_WIDTH = 35;
   localparam logic [63:0] MODULUS = 64'h7F00_0001;
-  // A square packs the rows of x_i and x_(i+16), which never overlap
-  localparam int PARTIAL_ROWS = SQUARE ? 16 : 31;
+  // A square packs the rows of x_i and x_(i+16), which never overlap, and a
+  // multiply takes two multiplicand bits a row
+  localparam int PARTIAL_ROWS = 16;
   localparam int FOLD_ROWS = 17;
 
   typedef logic [PRODUCT_WIDTH-1:0] product_row_t;
@@ -115,8 +123,30 @@ module field_mul #(
     end
     assign partial[15] = square_term[15];
   end else begin : gen_multiply_partial
-    for (genvar i = 0; i < 31; i++) begin : gen_row
-      assign partial[i] = multiplier[i] ? product_row_t'(multiplicand) << i : '0;
+    // Pick 0, 1, 2 or 3 times the multiplier for each pair of multiplicand
+    // bits. The multiplicand arrives late, and the multiples are ready a
+    // stage ahead, so the rows cost one select instead of an extra level of
+    // compression.
+    for (genvar i = 0; i < 16; i++) begin : gen_row
+      logic [1:0]  digit;
+      logic [32:0] multiple;
+
+      if (2 * i + 1 < MULTIPLICAND_WIDTH) begin : gen_pair
+        assign digit = multiplicand[2*i +: 2];
+      end else begin : gen_single
+        assign digit = {1'b0, multiplicand[2*i]};
+      end
+
+      always_comb begin
+        case (digit)
+          2'd1: multiple = 33'(multiplier);
+          2'd2: multiple = {1'b0, multiplier, 1'b0};
+          2'd3: multiple = multiplier_triple;
+          default: multiple = '0;
+        endcase
+      end
+
+      assign partial[i] = product_row_t'(multiple) << (2 * i);
     end
   end
 
@@ -260,13 +290,17 @@ module field_mul #(
     assign reduced = {high[6:0] + 7'(low_nonzero), low_q - 24'd1};
 
     // Stage 5 register
+    assign result_next = over ? reduced : {high[6:0], low_q};
+
     always_ff @(posedge stage_clock[4]) begin
-      result <= over ? reduced : {high[6:0], low_q};
+      result <= result_next;
     end
   end else begin : gen_partial_result
     // Stage 4 register. The result stays below 2p and is not canonical.
+    assign result_next = {borrow ? high_sum_less : high_sum, low_difference};
+
     always_ff @(posedge stage_clock[3]) begin
-      result <= {borrow ? high_sum_less : high_sum, low_difference};
+      result <= result_next;
     end
   end
 

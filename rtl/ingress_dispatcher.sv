@@ -190,8 +190,12 @@ module ingress_dispatcher (
     end
   end
 
+  // Load the beat data whenever tready is high, taken or not, so that
+  // s_axis_tvalid does not drive the enables of 256 flops. The data is used
+  // only in the cycle after a beat is taken, and marker words are written
+  // while tready is low, so they still carry the flush beat.
   always_ff @(posedge clk) begin
-    if (taking) begin
+    if (tready_q) begin
       beat_data_q <= s_axis_tdata;
     end
   end

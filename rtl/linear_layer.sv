@@ -19,10 +19,12 @@ module linear_layer #(
   input  logic [LANES-1:0][30:0] result_value,
   input  logic [LANES-1:0][1:0]  result_context,
   input  logic [LANES-1:0][3:0]  result_element,
+  // Only lane 0 carries element 0, the partial round result
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LANES-1:0][30:0] result_next,
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic [LANES-1:0]       select_valid,
-  input  logic [LANES-1:0][1:0]  select_context,
-  input  logic [LANES-1:0][3:0]  select_element,
+  input  logic [LANES-1:0][3:0][15:0] select_state,
   input  logic [LANES-1:0]       select_forward,
   output logic [LANES-1:0][30:0] issue_operand,
 
@@ -152,7 +154,6 @@ module linear_layer #(
   logic [1:0] block_internal;
   logic [7:0] lower_finished;
   logic [7:0] upper_finished;
-  logic [7:0] partial_direct;
   logic       subtract_first;
 
   always_ff @(posedge clk) begin
@@ -169,7 +170,7 @@ module linear_layer #(
       fifth_load <= token[3].valid ? token[3].internal : (token[4].valid && token[4].internal);
       digest_load <= token[3].valid && !token[3].internal && token[3].final_round;
       partial_late_load <= token[3].valid && token[3].internal && !token[3].on_time;
-      partial_on_time_load <= token[4].valid && token[4].internal && token[4].on_time;
+      partial_on_time_load <= token[3].valid && token[3].internal && token[3].on_time;
     end
   end
 
@@ -198,11 +199,6 @@ module linear_layer #(
     (* keep *)
     always_ff @(posedge clk) begin
       upper_finished[unit] <= token[5].valid && token[5].internal;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      partial_direct[unit] <= token[4].valid && token[4].internal && token[4].on_time;
     end
   end
 
@@ -304,17 +300,18 @@ module linear_layer #(
     logic [30:0] operand;
     logic [30:0] operand_q;
 
+    // The state selects are one-hot and clear while the bus is forwarded
     always_comb begin
       operand = '0;
       for (int c = 0; c < 4; c++) begin
         for (int element = lane; element < 16; element += LANES) begin
-          if (select_valid[lane] && !select_forward[lane] && (select_context[lane] == 2'(c)) && (select_element[lane] == 4'(element))) begin
+          if (select_state[lane][c][element]) begin
             operand = operand | state[c][element];
           end
         end
       end
       if (select_forward[lane]) begin
-        operand = lower_data[lane];
+        operand = operand | lower_data[lane];
       end
     end
 
@@ -326,7 +323,8 @@ module linear_layer #(
   end
 
   // Select the matrix inputs. Element 0 stays out of an internal round,
-  // since it is in the lane.
+  // since it is in the lane, and a bypassed element takes the lane result.
+  // The sequencer clears the state selects in both cases.
   logic [30:0] x [16];
 
   for (genvar element = 0; element < 16; element++) begin : gen_input
@@ -343,15 +341,7 @@ module linear_layer #(
       end
     end
 
-    always_comb begin
-      if (element == 0 && first_internal) begin
-        x[element] = '0;
-      end else if (first_bypass[element]) begin
-        x[element] = result_value[LANE];
-      end else begin
-        x[element] = stored;
-      end
-    end
+    assign x[element] = stored | (first_bypass[element] ? result_value[LANE] : '0);
   end
 
   // Column, block and total sums
@@ -371,13 +361,17 @@ module linear_layer #(
     assign column_term[index] = add4(column[index].sum, column[index].carry, column[NEXT].sum << 1, column[NEXT].carry << 1);
   end
 
+  // Reduce the eight column rows as a balanced tree, four levels deep
   pair_t total_first [2];
-  pair_t total_second;
+  pair_t total_second [2];
+  pair_t total_third;
 
   assign total_first[0] = add3(column[0].sum, column[0].carry, column[1].sum);
   assign total_first[1] = add3(column[1].carry, column[2].sum, column[2].carry);
-  assign total_second = add4(total_first[0].sum, total_first[0].carry, total_first[1].sum, total_first[1].carry);
-  assign total = add4(total_second.sum, total_second.carry, column[3].sum, column[3].carry);
+  assign total_second[0] = add3(total_first[0].sum, total_first[0].carry, total_first[1].sum);
+  assign total_second[1] = add3(total_first[1].carry, column[3].sum, column[3].carry);
+  assign total_third = add3(total_second[0].sum, total_second[0].carry, total_second[1].sum);
+  assign total = add3(total_third.sum, total_third.carry, total_second[1].carry);
 
   // First stage register, held for both halves
   logic        first_clock;
@@ -590,9 +584,11 @@ module linear_layer #(
     fifth_value <= reduced;
   end
 
-  // Keep the partial round result for a round that runs late and for the
-  // second half. The lane may write it in the fourth stage cycle, so its
-  // result is taken directly then.
+  // Keep the partial round result for the fifth stage, in both halves. A
+  // round that runs late reads it from the state, and the lane may write it
+  // in that cycle, so its result is taken directly then. A round on time
+  // takes it from the lane a cycle before the lane's result register, so
+  // that no select sits in front of the fifth stage adders.
   logic        partial_clock;
   logic [30:0] partial_stored;
   logic [30:0] partial_held;
@@ -617,7 +613,9 @@ module linear_layer #(
   );
 
   always_ff @(posedge partial_clock) begin
-    if (partial_on_time_load || partial_lane_write) begin
+    if (partial_on_time_load) begin
+      partial_held <= result_next[0];
+    end else if (partial_lane_write) begin
       partial_held <= result_value[0];
     end else begin
       partial_held <= partial_stored;
@@ -630,12 +628,10 @@ module linear_layer #(
   localparam logic [32:0] ADD_UPPER = 33'(64'h1_0000_0000 - MODULUS);
   localparam logic [32:0] SUBTRACT_UPPER = 33'(MODULUS + 64'd1 - 64'h8000_0000);
 
-  for (genvar unit = 0; unit < 8; unit++) begin : gen_fifth
+  function automatic logic [30:0] add_partial(input logic [30:0] value, input logic [30:0] partial, input logic subtract);
     /* verilator lint_off UNUSEDSIGNAL */
-    logic        subtract;
-    logic [30:0] partial_result;
     logic [30:0] addend;
-    logic [32:0] value;
+    logic [32:0] left;
     logic [32:0] other;
     logic [32:0] upper_constant;
     logic [31:0] lower;
@@ -644,24 +640,27 @@ module linear_layer #(
     logic [32:0] upper;
     logic        take_upper;
     /* verilator lint_on UNUSEDSIGNAL */
+    addend = subtract ? ~partial : partial;
+    left = 33'(value);
+    other = 33'(addend);
+    upper_constant = subtract ? SUBTRACT_UPPER : ADD_UPPER;
+    lower = 32'(left) + 32'(other) + 32'(subtract);
+    sum = left ^ other ^ upper_constant;
+    carry = ((left & other) | (left & upper_constant) | (other & upper_constant)) << 1;
+    upper = sum + carry;
+    take_upper = subtract ? !lower[31] : upper[32];
+    return take_upper ? upper[30:0] : lower[30:0];
+  endfunction
 
+  // Unit 0 forms the difference and the sum side by side and picks one
+  // afterwards, so that the select of the subtraction does not lead its
+  // adders.
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_fifth
     if (unit == 0) begin : gen_subtract
-      assign subtract = subtract_first;
+      assign finished[unit] = subtract_first ? add_partial(fifth_value[unit], partial_held, 1'b1) : add_partial(fifth_value[unit], partial_held, 1'b0);
     end else begin : gen_add
-      assign subtract = 1'b0;
+      assign finished[unit] = add_partial(fifth_value[unit], partial_held, 1'b0);
     end
-
-    assign partial_result = partial_direct[unit] ? result_value[0] : partial_held;
-    assign addend = subtract ? ~partial_result : partial_result;
-    assign value = 33'(fifth_value[unit]);
-    assign other = 33'(addend);
-    assign upper_constant = subtract ? SUBTRACT_UPPER : ADD_UPPER;
-    assign lower = 32'(value) + 32'(other) + 32'(subtract);
-    assign sum = value ^ other ^ upper_constant;
-    assign carry = ((value & other) | (value & upper_constant) | (other & upper_constant)) << 1;
-    assign upper = sum + carry;
-    assign take_upper = subtract ? !lower[31] : upper[32];
-    assign finished[unit] = take_upper ? upper[30:0] : lower[30:0];
   end
 
   // Digest register

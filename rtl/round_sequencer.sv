@@ -21,9 +21,7 @@ module round_sequencer #(
   output logic [LANES-1:0][3:0]  constant_element,
   input  logic [LANES-1:0][30:0] constant_value,
 
-  output logic [LANES-1:0]       select_valid,
-  output logic [LANES-1:0][1:0]  select_context,
-  output logic [LANES-1:0][3:0]  select_element,
+  output logic [LANES-1:0][3:0][15:0] select_state,
   output logic [LANES-1:0]       select_forward,
 
   output logic                   first_valid,
@@ -84,6 +82,16 @@ module round_sequencer #(
     return 16'd1 << index;
   endfunction
 
+  // Lowest pending element as a one-hot mask. Each bit looks at all lower
+  // bits at once, so the mask does not ripple.
+  function automatic logic [15:0] lowest_bit(input logic [15:0] mask);
+    logic [15:0] result;
+    for (int element = 0; element < 16; element++) begin
+      result[element] = mask[element] && ((mask & ((16'd1 << element) - 16'd1)) == '0);
+    end
+    return result;
+  endfunction
+
   // Context registers
   phase_t                  phase [4];
   logic [4:0]              round [4];
@@ -99,6 +107,13 @@ module round_sequencer #(
   logic [3:0]              forward;
   logic [3:0]              issuable;
   logic [15:0]             pending_now [4];
+
+  // The same flags for the next cycle, and per lane whether a context keeps
+  // a pending element after this cycle
+  logic [3:0]              partial_next;
+  logic [3:0]              forward_next;
+  logic [3:0]              issuable_next;
+  logic [LANES-1:0]        remaining [4];
 
   // Follow each matrix pass to the write of its first half: three cycles
   // after the first stage for a full round, four for a partial round. The
@@ -152,11 +167,13 @@ module round_sequencer #(
 
     // The first half of the matrix result of this c is written this cycle,
     // and its first elements can go to the lanes straight from the bus.
+    assign forward_next[c] = write_ahead_valid && !write_ahead_final && (write_ahead_context == 2'(c));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         forward[c] <= 1'b0;
       end else begin
-        forward[c] <= write_ahead_valid && !write_ahead_final && (write_ahead_context == 2'(c));
+        forward[c] <= forward_next[c];
       end
     end
 
@@ -171,53 +188,73 @@ module round_sequencer #(
     end
   end
 
-  // Priority order: contexts 0 and 1 ahead of 2 and 3, the elder of each pair first
-  logic [1:0] order [4];
-
-  assign order[0] = {1'b0, elder[0]};
-  assign order[1] = {1'b0, !elder[0]};
-  assign order[2] = {1'b1, elder[1]};
-  assign order[3] = {1'b1, !elder[1]};
-
-  // Lane selection: partial round elements first, then full round elements
-  logic [LANES-1:0]      grant_valid;
-  logic [LANES-1:0][1:0] grant_context;
-  logic [LANES-1:0][3:0] grant_element;
-  logic [15:0]           taken [4];
+  // Lane selection: partial round elements first, then full round elements.
+  // Each lane grants one context as a one-hot vector, formed beside the lowest
+  // pending element of every context, so that the operand select is a single
+  // AND of the two and needs no decode. The contexts eligible for a lane are
+  // registered a cycle ahead from the next phase, forward and pending state,
+  // so that the grant is a short priority pick.
+  logic [LANES-1:0][3:0]       grant;
+  logic [LANES-1:0]            grant_valid;
+  logic [LANES-1:0][1:0]       grant_context;
+  logic [LANES-1:0][3:0]       grant_element;
+  logic [LANES-1:0][3:0][15:0] lowest_mask;
+  logic [LANES-1:0][3:0][3:0]  lowest_index;
+  logic [15:0]                 taken [4];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_select
     localparam logic [15:0] ELEMENTS = lane_elements(lane);
 
-    logic [3:0] candidate;
+    logic [3:0] candidate_next;
+    logic [3:0] partial_candidate_next;
+    logic [3:0] eligible;
+    logic       offered;
 
+    // A forwarded round refills the pending set, with element 0 alone for a
+    // partial round
     for (genvar c = 0; c < 4; c++) begin : gen_candidate
-      assign candidate[c] = issuable[c] && ((pending_now[c] & ELEMENTS) != '0);
+      assign candidate_next[c] = issuable_next[c] && (forward_next[c] ? (!partial_next[c] || ELEMENTS[0]) : remaining[c][lane]);
+      assign lowest_mask[lane][c] = lowest_bit(pending_now[c] & ELEMENTS);
+      assign lowest_index[lane][c] = lowest(pending_now[c] & ELEMENTS);
     end
+
+    assign partial_candidate_next = candidate_next & partial_next;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        eligible <= '0;
+        offered <= 1'b0;
+      end else begin
+        eligible <= (partial_candidate_next != '0) ? partial_candidate_next : candidate_next;
+        offered <= candidate_next != '0;
+      end
+    end
+
+    // Contexts 0 and 1 ahead of 2 and 3, the elder of each pair first
+    assign grant[lane][0] = eligible[0] && (!elder[0] || !eligible[1]);
+    assign grant[lane][1] = eligible[1] && (elder[0] || !eligible[0]);
+    assign grant[lane][2] = eligible[2] && (!elder[1] || !eligible[3]) && !eligible[0] && !eligible[1];
+    assign grant[lane][3] = eligible[3] && (elder[1] || !eligible[2]) && !eligible[0] && !eligible[1];
+
+    assign grant_valid[lane] = offered;
+    assign grant_context[lane] = {grant[lane][2] || grant[lane][3], grant[lane][1] || grant[lane][3]};
 
     always_comb begin
-      grant_valid[lane] = 1'b0;
-      grant_context[lane] = '0;
-      for (int rank = 3; rank >= 0; rank--) begin
-        if (candidate[order[rank]]) begin
-          grant_valid[lane] = 1'b1;
-          grant_context[lane] = order[rank];
-        end
-      end
-      for (int rank = 3; rank >= 0; rank--) begin
-        if (candidate[order[rank]] && partial[order[rank]]) begin
-          grant_context[lane] = order[rank];
+      grant_element[lane] = '0;
+      constant_round[lane] = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (grant[lane][c]) begin
+          grant_element[lane] = grant_element[lane] | lowest_index[lane][c];
+          constant_round[lane] = constant_round[lane] | round[c];
         end
       end
     end
 
-    assign grant_element[lane] = lowest(pending_now[grant_context[lane]] & ELEMENTS);
+    for (genvar c = 0; c < 4; c++) begin : gen_select
+      assign select_state[lane][c] = (grant[lane][c] && !forward[c]) ? lowest_mask[lane][c] : '0;
+    end
 
-    assign select_valid[lane] = grant_valid[lane];
-    assign select_context[lane] = grant_context[lane];
-    assign select_element[lane] = grant_element[lane];
-    assign select_forward[lane] = grant_valid[lane] && forward[grant_context[lane]];
-
-    assign constant_round[lane] = round[grant_context[lane]];
+    assign select_forward[lane] = (grant[lane] & forward) != '0;
     assign constant_element[lane] = grant_element[lane];
   end
 
@@ -225,8 +262,8 @@ module round_sequencer #(
     for (int c = 0; c < 4; c++) begin
       taken[c] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (grant_valid[lane] && (grant_context[lane] == 2'(c))) begin
-          taken[c] = taken[c] | decode(grant_element[lane]);
+        if (grant[lane][c]) begin
+          taken[c] = taken[c] | lowest_mask[lane][c];
         end
       end
     end
@@ -257,38 +294,58 @@ module round_sequencer #(
     assign request[c] = ((phase[c] == PHASE_WAIT) && (count[c] == '0) && !committing[c]) || start[c];
   end
 
+  // The first stage register is held for two cycles, one per half. The pick
+  // is one-hot, and everything that it steers is formed per context beside
+  // it.
   logic       pick_valid;
-  logic [1:0] pick;
+  logic [3:0] request_partial;
+  logic [3:0] contender;
+  logic [3:0] pick;
 
-  // The first stage register is held for two cycles, one per half
-  always_comb begin
-    pick_valid = 1'b0;
-    pick = '0;
-    for (int rank = 3; rank >= 0; rank--) begin
-      if (request[order[rank]] && !first_valid) begin
-        pick_valid = 1'b1;
-        pick = order[rank];
-      end
-    end
-    for (int rank = 3; rank >= 0; rank--) begin
-      if (request[order[rank]] && partial[order[rank]]) begin
-        pick = order[rank];
-      end
-    end
-  end
+  assign pick_valid = (request != '0) && !first_valid;
+  assign request_partial = request & partial;
+  assign contender = (request_partial != '0) ? request_partial : request;
+
+  // Contexts 0 and 1 ahead of 2 and 3, the elder of each pair first
+  assign pick[0] = contender[0] && (!elder[0] || !contender[1]);
+  assign pick[1] = contender[1] && (elder[0] || !contender[0]);
+  assign pick[2] = contender[2] && (!elder[1] || !contender[3]) && !contender[0] && !contender[1];
+  assign pick[3] = contender[3] && (elder[1] || !contender[2]) && !contender[0] && !contender[1];
 
   // Bypass the last lane results of a full round that enters on time
+  logic [15:0] bypass_of [4];
+  logic [3:0]  internal_of;
+  logic [3:0]  final_of;
+  logic [15:0] state_used [4];
   logic [15:0] bypass;
+
+  for (genvar c = 0; c < 4; c++) begin : gen_pick_control
+    always_comb begin
+      bypass_of[c] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (last_valid[c][lane]) begin
+          bypass_of[c] = bypass_of[c] | decode(last_element[c][lane]);
+        end
+      end
+      if (partial[c] || requested[c] || start[c]) begin
+        bypass_of[c] = '0;
+      end
+    end
+
+    assign internal_of[c] = !start[c] && partial[c];
+    assign final_of[c] = !start[c] && (round[c] == LAST_ROUND);
+
+    // A bypassed element and element 0 of an internal round select no
+    // state, so the first stage input mux is a single AND-OR
+    assign state_used[c] = ~bypass_of[c] & ~{15'd0, internal_of[c]};
+  end
 
   always_comb begin
     bypass = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (last_valid[pick][lane]) begin
-        bypass = bypass | decode(last_element[pick][lane]);
+    for (int c = 0; c < 4; c++) begin
+      if (pick[c]) begin
+        bypass = bypass | bypass_of[c];
       end
-    end
-    if (partial[pick] || requested[pick] || start[pick]) begin
-      bypass = '0;
     end
   end
 
@@ -307,17 +364,17 @@ module round_sequencer #(
     (* keep *)
     always_ff @(posedge clk) begin
       for (int c = 0; c < 4; c++) begin
-        first_select[element][c] <= pick == 2'(c);
+        first_select[element][c] <= pick[c] && state_used[c][element];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    first_context <= pick;
-    first_internal <= !start[pick] && partial[pick];
+    first_context <= {pick[2] || pick[3], pick[1] || pick[3]};
+    first_internal <= (pick & internal_of) != '0;
     first_bypass <= bypass;
-    first_on_time <= !requested[pick];
-    first_final <= !start[pick] && (round[pick] == LAST_ROUND);
+    first_on_time <= (pick & requested) == '0;
+    first_final <= (pick & final_of) != '0;
   end
 
   // Context state
@@ -339,24 +396,36 @@ module round_sequencer #(
 
       assign mask = pending_now[c] & ELEMENTS;
       assign single = (mask & (mask - 16'd1)) == '0;
-      assign lane_done[lane] = (mask == '0) || (single && grant_valid[lane] && (grant_context[lane] == 2'(c)));
+      assign lane_done[lane] = (mask == '0) || (single && grant[lane][c]);
+      assign remaining[c][lane] = issuable[c] ? !lane_done[lane] : (mask != '0);
     end
 
     assign issue_done = &lane_done;
 
+    phase_t phase_next;
+
+    always_comb begin
+      phase_next = phase[c];
+      if (start[c]) begin
+        phase_next = PHASE_WAIT;
+      end else if (committing[c]) begin
+        phase_next = PHASE_MATRIX;
+      end else if (issuable[c] && issue_done) begin
+        phase_next = PHASE_WAIT;
+      end else if (forward[c]) begin
+        phase_next = PHASE_ISSUE;
+      end else if (write_valid && write_final && (write_context == 2'(c))) begin
+        phase_next = PHASE_IDLE;
+      end
+    end
+
+    assign issuable_next[c] = (phase_next == PHASE_ISSUE) || forward_next[c];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         phase[c] <= PHASE_IDLE;
-      end else if (start[c]) begin
-        phase[c] <= PHASE_WAIT;
-      end else if (committing[c]) begin
-        phase[c] <= PHASE_MATRIX;
-      end else if (issuable[c] && issue_done) begin
-        phase[c] <= PHASE_WAIT;
-      end else if (forward[c]) begin
-        phase[c] <= PHASE_ISSUE;
-      end else if (write_valid && write_final && (write_context == 2'(c))) begin
-        phase[c] <= PHASE_IDLE;
+      end else begin
+        phase[c] <= phase_next;
       end
     end
 
@@ -371,9 +440,11 @@ module round_sequencer #(
       end
     end
 
+    assign partial_next[c] = (round_next >= FIRST_PARTIAL) && (round_next <= LAST_PARTIAL);
+
     always_ff @(posedge clk) begin
       round[c] <= round_next;
-      partial[c] <= (round_next >= FIRST_PARTIAL) && (round_next <= LAST_PARTIAL);
+      partial[c] <= partial_next[c];
     end
 
     always_ff @(posedge clk) begin
@@ -405,8 +476,8 @@ module round_sequencer #(
     always_ff @(posedge clk) begin
       if (taken[c] != '0) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          last_valid[c][lane] <= grant_valid[lane] && (grant_context[lane] == 2'(c));
-          last_element[c][lane] <= grant_element[lane];
+          last_valid[c][lane] <= grant[lane][c];
+          last_element[c][lane] <= lowest_index[lane][c];
         end
       end
     end

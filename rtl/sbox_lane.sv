@@ -11,6 +11,7 @@ module sbox_lane (
   input  logic [3:0]  issue_element,
   output logic        result_valid,
   output logic [30:0] result_value,
+  output logic [30:0] result_next,
   output logic [1:0]  result_context,
   output logic [3:0]  result_element
 );
@@ -62,20 +63,27 @@ module sbox_lane (
 
   assign {result_context, result_element} = tag[STAGES];
 
-  // Add the round constant and subtract p once when the sum reaches it. A sum
-  // in [p, 2p) has bit 31 set or bits 30 to 24 all ones above a nonzero low
-  // part, and subtracting p from it is adding 2^24 - 1 modulo 2^31.
-  logic [31:0] operand_sum;
-  logic        operand_over;
-  logic [30:0] operand_reduced;
+  // Add the round constant, and beside it the sum less p, then keep the
+  // difference when it does not borrow. The difference adds 2^32 - p through
+  // a carry-save row, so both adds are equally deep.
+  localparam logic [31:0] OFFSET = 32'h80FF_FFFF;
+
+  logic [30:0] operand_sum;
+  logic [31:0] offset_sum;
+  logic [31:0] offset_carry;
+  // Bit 31 of the difference is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] operand_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [30:0] operand_q;
 
-  assign operand_sum = {1'b0, issue_operand} + {1'b0, issue_constant};
-  assign operand_over = operand_sum[31] | (&operand_sum[30:24] & |operand_sum[23:0]);
-  assign operand_reduced = operand_sum[30:0] + 31'h00FF_FFFF;
+  assign operand_sum = issue_operand + issue_constant;
+  assign offset_sum = {1'b0, issue_operand} ^ {1'b0, issue_constant} ^ OFFSET;
+  assign offset_carry = (({1'b0, issue_operand} & {1'b0, issue_constant}) | ({1'b0, issue_operand} & OFFSET) | ({1'b0, issue_constant} & OFFSET)) << 1;
+  assign operand_difference = {1'b0, offset_sum} + {1'b0, offset_carry};
 
   always_ff @(posedge stage_clock[1]) begin
-    operand_q <= operand_over ? operand_reduced : operand_sum[30:0];
+    operand_q <= operand_difference[32] ? operand_difference[30:0] : operand_sum;
   end
 
   // Square in stages 2 to 5, below 2p
@@ -86,10 +94,14 @@ module sbox_lane (
     .SQUARE            (1'b1),
     .CANONICAL         (1'b0)
   ) u_square (
-    .stage_clock (stage_clock[5:2]),
-    .multiplicand(operand_q),
-    .multiplier  (operand_q),
-    .result      (square)
+    .stage_clock      (stage_clock[5:2]),
+    .multiplicand     (operand_q),
+    .multiplier       (operand_q),
+    .multiplier_triple('0),
+    .result           (square),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .result_next      ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Delay the operand for the second multiply
@@ -107,16 +119,25 @@ module sbox_lane (
     assign operand_delay[k] = delay_q;
   end
 
+  // Triple the operand beside its last delay stage
+  logic [32:0] operand_triple;
+
+  always_ff @(posedge stage_clock[5]) begin
+    operand_triple <= {2'b0, operand_delay[4]} + {1'b0, operand_delay[4], 1'b0};
+  end
+
   // Cube in stages 6 to 10, canonical
   field_mul #(
     .MULTIPLICAND_WIDTH(32),
     .SQUARE            (1'b0),
     .CANONICAL         (1'b1)
   ) u_cube (
-    .stage_clock (stage_clock[10:6]),
-    .multiplicand(square),
-    .multiplier  (operand_delay[5]),
-    .result      (result_value)
+    .stage_clock      (stage_clock[10:6]),
+    .multiplicand     (square),
+    .multiplier       (operand_delay[5]),
+    .multiplier_triple(operand_triple),
+    .result           (result_value),
+    .result_next      (result_next)
   );
 
 endmodule

@@ -187,6 +187,7 @@ module smu_top #(
   logic [LANES-1:0][3:0]  lane_issue_element;
   logic [LANES-1:0]       lane_result_valid;
   logic [LANES-1:0][30:0] lane_result_value;
+  logic [LANES-1:0][30:0] lane_result_next;
   logic [LANES-1:0][1:0]  lane_result_context;
   logic [LANES-1:0][3:0]  lane_result_element;
 
@@ -194,9 +195,7 @@ module smu_top #(
   logic [LANES-1:0][3:0]  constant_element;
   logic [LANES-1:0][30:0] constant_value;
 
-  logic [LANES-1:0]       operand_select_valid;
-  logic [LANES-1:0][1:0]  operand_select_context;
-  logic [LANES-1:0][3:0]  operand_select_element;
+  logic [LANES-1:0][3:0][15:0] operand_select_state;
   logic [LANES-1:0]       operand_select_forward;
 
   logic                   matrix_first_valid;
@@ -224,9 +223,7 @@ module smu_top #(
     .constant_round    (constant_round),
     .constant_element  (constant_element),
     .constant_value    (constant_value),
-    .select_valid      (operand_select_valid),
-    .select_context    (operand_select_context),
-    .select_element    (operand_select_element),
+    .select_state      (operand_select_state),
     .select_forward    (operand_select_forward),
     .first_valid       (matrix_first_valid),
     .first_context     (matrix_first_context),
@@ -259,9 +256,8 @@ module smu_top #(
     .result_value      (lane_result_value),
     .result_context    (lane_result_context),
     .result_element    (lane_result_element),
-    .select_valid      (operand_select_valid),
-    .select_context    (operand_select_context),
-    .select_element    (operand_select_element),
+    .result_next       (lane_result_next),
+    .select_state      (operand_select_state),
     .select_forward    (operand_select_forward),
     .issue_operand     (lane_issue_operand),
     .first_valid       (matrix_first_valid),
@@ -286,6 +282,7 @@ module smu_top #(
       .issue_element (lane_issue_element[lane]),
       .result_valid  (lane_result_valid[lane]),
       .result_value  (lane_result_value[lane]),
+      .result_next   (lane_result_next[lane]),
       .result_context(lane_result_context[lane]),
       .result_element(lane_result_element[lane])
     );

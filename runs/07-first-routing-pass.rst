@@ -23,8 +23,9 @@ Clock tree and repair
    hold WNS after repair               -6.0 ps      -24.7 ps
    ==================================  ===========  ===========
 
-Hold repair placed 1,815 buffers for 8,124 failing endpoints and stopped short of its 15 ps
-margin (RSZ-0064). Clock arrival at the register clock pins, from ``scripts/clock_report.tcl``
+Hold repair found 8,124 failing endpoints and stopped short of its 15 ps margin (RSZ-0064).
+The resizer reports 1,815 insertions (RSZ-0032), while ``scripts/cell_count.tcl`` counts 13,463
+hold buffers in the repaired database, so one insertion can be a chain of several cells. Clock arrival at the register clock pins, from ``scripts/clock_report.tcl``
 on the repaired database (placement-estimated wires, clock wires on M5):
 
 .. table::
@@ -43,8 +44,8 @@ The spread of the gated registers comes from the clock gates themselves. Each ga
 subtree is balanced within a few ps, but the gates' clock pins arrive between 211 and 348 ps, so
 whole gated groups land up to 55 ps before the ungated registers. A trial stage put a chain of
 BUFx2 cells ahead of each early gate (36 cells), which took the SS skew of ``core_clk`` from
-116.6 to 77.1 ps. After the same repair, setup at SS was unchanged (-52.0 ps) and hold repair
-placed 8,219 buffers instead of 1,815, so the trial was not adopted.
+116.6 to 77.1 ps. After the same repair, setup at SS was unchanged (-52.0 ps), and hold repair
+reported 8,219 insertions instead of 1,815, so the trial was not adopted.
 
 Global routing
 --------------

@@ -18,8 +18,12 @@ Rows without a record decided nothing new.
    04b  scan controls held     place+repair  -40.9     -20,523     19.8      n/a       n/a    11,768 um2  04-placement-with-repair.rst
    05   registered selects     cts+repair    -88.9     -52,932     -27.4     n/a       n/a    13,048 um2  05-clock-tree.rst
    06   registered selects     global route  -156.8    -128,006    1.8       0         n/a    13,048 um2  06-global-route.rst
+   07   registered selects     global route  -111.1    -95,910     -8.2      0         n/a    13,039 um2  07-first-routing-pass.rst
+   08   logic depth (frozen)   place+repair  25.0      0           19.5      n/a       n/a    11,188 um2  08-logic-depth.rst
+   09   logic depth (frozen)   cts+repair    @@09W     @@09T       @@09H     n/a       n/a    @@09A       09-frozen-rtl-clock-tree.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
 
-Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
+Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 and 09
+carry the frozen RTL. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Run 05 has propagated clocks
 and gives the worse hold figure of SS and FF.

@@ -14,6 +14,7 @@ module sbox_lane_tb;
   logic [3:0]  issue_element;
   logic        result_valid;
   logic [30:0] result_value;
+  logic [30:0] result_next;
   logic [1:0]  result_context;
   logic [3:0]  result_element;
 
@@ -28,6 +29,9 @@ module sbox_lane_tb;
   int cycle = 0;
   int passed = 0;
   int failed = 0;
+
+  // Value that result_next showed in the cycle before
+  logic [30:0] next_seen = '0;
 
   // Check the outputs in the middle of each cycle
   task automatic check_outputs();
@@ -51,11 +55,16 @@ module sbox_lane_tb;
                    cycle, head_cycle, result_value, result_context, result_element,
                    head_value, head_tag[5:4], head_tag[3:0], LATENCY);
           failed++;
+        end else if (result_value !== next_seen) begin
+          $display("FAIL cycle %0d: result %08x, but result_next showed %08x a cycle before",
+                   cycle, result_value, next_seen);
+          failed++;
         end else begin
           passed++;
         end
       end
     end
+    next_seen = result_next;
     while (expected_cycle.size() > 0 && cycle - expected_cycle[0] > LATENCY) begin
       head_cycle = expected_cycle.pop_front();
       head_value = expected_value.pop_front();

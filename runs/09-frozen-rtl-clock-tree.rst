@@ -1,0 +1,56 @@
+Run 09: the frozen RTL through the clock tree
+=============================================
+
+The frozen RTL of run 08, from its placed database through the clock-tree stage and the repair
+after it, with the flow of run 07. The placement was made by ``make ci`` on a clean copy with four
+threads, and the later stages ran on eight.
+
+.. table::
+
+   ==================================  ===========  ===========  ===========
+   figure                              run 07 SS    run 09 SS    run 09 FF
+   ==================================  ===========  ===========  ===========
+   setup WNS after the tree            -100.1 ps    -40.2 ps     184.5 ps
+   setup TNS after the tree            -55.8 ns     -1.4 ns      0
+   hold WNS after the tree             -86.6 ps     -69.2 ps     -53.5 ps
+   setup WNS after repair              -51.1 ps     8.6 ps       197.8 ps
+   setup TNS after repair              -16.5 ns     0            0
+   hold WNS after repair               -6.0 ps      -9.9 ps      -19.6 ps
+   ==================================  ===========  ===========  ===========
+
+Setup is met at both corners after the repair, which took three minutes instead of twelve. Hold
+repair found 7,790 failing endpoints and stopped short of its 15 ps margin (RSZ-0064) at -9.9 ps
+at SS and -19.6 ps at FF, as in run 07.
+
+Cells after the repair, by ``scripts/cell_count.tcl``:
+
+.. table::
+
+   ===============  ========  ========
+   kind             run 07    run 09
+   ===============  ========  ========
+   placed cells     102,413   95,844
+   hold buffers     13,463    12,038
+   without hold     88,950    83,806
+   cell area        13,039    12,245 um2
+   SLVT share       7.4%      6.4%
+   ===============  ========  ========
+
+Clock arrival at the register clock pins, from ``scripts/clock_report.tcl`` (ps, late at SS and
+early at FF):
+
+.. table::
+
+   ==========  =======  =====  =======  =======  =======
+   clock       kind     pins   SS mean  SS skew  FF skew
+   ==========  =======  =====  =======  =======  =======
+   core_clk    ungated  2130   383.4    55.6     34.4
+   core_clk    gated    7629   383.4    116.4    62.5
+   core_clk    SRAM     8      410.4    44.8     35.3
+   core_clk    all      9767   383.4    123.9    82.9
+   hclk        all      331    165.2    27.5     23.4
+   ==========  =======  =====  =======  =======  =======
+
+The clock gates still spread the gated registers over 116 ps, as in run 07, and the hold buffers
+are the price of that spread. Global routing of this database was started but its figures were
+not in when this record was written.
