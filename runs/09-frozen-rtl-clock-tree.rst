@@ -52,5 +52,34 @@ early at FF):
    ==========  =======  =====  =======  =======  =======
 
 The clock gates still spread the gated registers over 116 ps, as in run 07, and the hold buffers
-are the price of that spread. Global routing of this database was started but its figures were
-not in when this record was written.
+are the price of that spread.
+
+Global routing
+--------------
+
+Global routing of this database (signals and clocks on M2 to M7, adjustment 0.25) had no
+overflow, with 97,937 nets and 1,056,912 um of wire (M2 the fullest at 44.2%). Before the stage's
+repair it gave:
+
+.. table::
+
+   ==================================  ===========  ===========
+   figure                              SS           FF
+   ==================================  ===========  ===========
+   setup WNS                           -289.3 ps    97.5 ps
+   setup TNS                           -171.5 ns    0
+   hold WNS                            -90.4 ps     -106.8 ps
+   ==================================  ===========  ===========
+
+So the placement estimate was about 300 ps optimistic here, against about 120 ps in run 07.
+Of the 2,000 worst setup endpoints, 1,867 are context state values of the linear layer. The
+worst path leaves ``u_linear_layer.partial_held[9]``, which now feeds the fifth-stage adders of
+every state element of all four contexts, and its wires dominate: a BUFx3 on the way takes
+240 ps and the last AOI21 197 ps, each driving a long net. The worst hold path at FF ends on a
+digest register whose leaf clock buffer takes 148 ps at FF on an 11.9 fF net, so the routed
+clock leaves differ much more than the tree's M5 estimate assumed. The stage's repair was still
+running when this record was written, and its result is not part of this record.
+
+The next steps follow from this: keep the clock nets on the upper layers that the tree was
+built for, give the placement stages a wire estimate nearer to the global route's, and place
+or copy the held partial-round result per context, so that its nets stay short.

@@ -21,6 +21,7 @@ Rows without a record decided nothing new.
    07   registered selects     global route  -111.1    -95,910     -8.2      0         n/a    13,039 um2  07-first-routing-pass.rst
    08   logic depth (frozen)   place+repair  25.0      0           19.5      n/a       n/a    11,188 um2  08-logic-depth.rst
    09   logic depth (frozen)   cts+repair    8.6       0           -19.6     n/a       n/a    12,245 um2  09-frozen-rtl-clock-tree.rst
+   09b  logic depth (frozen)   global route  -289.3    -171,539    -106.8    0         n/a    12,245 um2  09-frozen-rtl-clock-tree.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 and 09

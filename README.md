@@ -22,8 +22,8 @@ at SS with 5% OCV and 27 ps setup uncertainty; runs before the clock tree use id
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps, WNS >= 0 | frozen RTL: 25.0 ps after placement repair, 8.6 ps after the clock tree and its repair (FF 197.8 ps); RTL before freeze: -111.1 ps at global route after repair | runs 08, 09, 07 |
-| hold at FF | WNS >= 0 | frozen RTL: -19.6 ps after the clock-tree repair (SS -9.9 ps); RTL before freeze: -8.2 ps at global route (SS 27.0 ps) | runs 09, 07 |
+| core clock, setup at SS | 909 ps, WNS >= 0 | frozen RTL: 25.0 ps after placement repair, 8.6 ps after the clock tree and its repair (FF 197.8 ps), -289.3 ps at global route before its repair; RTL before freeze: -111.1 ps at global route after repair | runs 08, 09, 07 |
+| hold at FF | WNS >= 0 | frozen RTL: -19.6 ps after the clock-tree repair (SS -9.9 ps), -106.8 ps at global route before its repair; RTL before freeze: -8.2 ps at global route (SS 27.0 ps) | runs 09, 07 |
 | placed timing (trial netlist) | within 45 ps of the period | 25.0 ps (met); -29.8 ps before freeze | runs 08, 04 |
 | throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check, runs 07 and 08 |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
@@ -57,7 +57,10 @@ logic run.
 The setup misses of run 07 were logic depth in the RTL: the worst path had 885 ps of logic in
 40 cells. Run 08 shortened the lane grant, the partial-round result path, the lane's operand and
 cube stages, and the stream enables, which gave 25.0 ps of setup slack after placement instead of
--29.8 ps, with 5,127 fewer placed cells.
+-29.8 ps, with 5,127 fewer placed cells, and 8.6 ps after the clock tree (run 09). With
+global-route parasitics, though, the frozen RTL misses setup by 289.3 ps before repair, mostly on
+the long nets of the held partial-round result, and hold by 106.8 ps at FF on routed clock
+leaves that the tree's estimate did not foresee (run 09).
 
 ## RTL freeze
 
@@ -84,7 +87,10 @@ placement repair.
 Open:
 - Detailed routing has not converged on this design (run 07), so fill, GDS, the hand-off views,
   the full `signoff run` and the own checks on the final layout have not been run. The frozen
-  RTL has fewer cells and met timing at placement, and is the next design to route.
+  RTL has fewer cells and met timing after the clock tree, and is the next design to route,
+  after the fixes that run 09's global route calls for: clock nets on the upper layers that the
+  tree was built for, a placement wire estimate nearer to the global route's, and short nets for
+  the held partial-round result.
 - Hold misses by 19.6 ps at FF and 9.9 ps at SS after the clock-tree repair of the frozen RTL
   (run 09), with 12,038 hold buffers. The clock gates spread the gated registers over 116 ps,
   since the tree builder balances each gate's subtree but not the gates against each other.
