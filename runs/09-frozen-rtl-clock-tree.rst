@@ -80,6 +80,11 @@ digest register whose leaf clock buffer takes 148 ps at FF on an 11.9 fF net, so
 clock leaves differ much more than the tree's M5 estimate assumed. The stage's repair was still
 running when this record was written, and its result is not part of this record.
 
-The next steps follow from this: keep the clock nets on the upper layers that the tree was
-built for, give the placement stages a wire estimate nearer to the global route's, and place
-or copy the held partial-round result per context, so that its nets stay short.
+Measured on every core_clk register clock pin at SS, the routed clock arrivals span 333.5 to
+515.5 ps (182 ps), against 124 ps with the tree's estimate. A global route with the clocks held
+to M5 to M7 was tried as well: the router dropped the non-default rules of clock nets to reduce
+congestion (GRT-0273) and had not finished after 35 minutes, so it was stopped.
+
+The next steps follow from this: keep the clock nets on upper layers that can take them (M4 to
+M7 is the next to try), give the placement stages a wire estimate nearer to the global route's,
+and place or copy the held partial-round result per context, so that its nets stay short.

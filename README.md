@@ -95,6 +95,8 @@ Open:
   (run 09), with 12,038 hold buffers. The clock gates spread the gated registers over 116 ps,
   since the tree builder balances each gate's subtree but not the gates against each other.
 - The rtl check of `signoff run` fails on register matching (see Sign-off status).
+- The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
+  bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
 - The design is 82,398 placed cells against a plan of about 52,000. Two lanes are the fewest that
   meet the throughput (one lane gives 180 cycles per compression in tests/perm), so LANES stays at
   2. The linear layer is the largest unit.
