@@ -4,10 +4,11 @@ load_stage
 set ::clock_tree_built 1
 load_timing {ss ff}
 
-# Route up to M7 from the global routing guides
+# Route on M2 to M7 from the global routing guides. The iterations are capped so that a layout
+# that does not converge still reaches fill and sign-off, with its violations counted there.
 set_routing_layers -signal M2-M7 -clock M2-M7
 file mkdir $build/reports
-detailed_route \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 \
   -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts "route: detailed routing done at [expr {[clock seconds] - $stage_start}] s"
 
