@@ -4,25 +4,36 @@ load_stage
 set ::clock_tree_built 1
 load_timing {ss ff}
 
-# Route signals and clocks on M2 to M7, M7 being the specification's top layer. Clocks may use
-# M2 and M3 too, so that the SRAM clock pins, M4 shapes between data pins on every track, can
-# also be reached from below.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Route signals on M2 to M7, M7 being the specification's top layer, and clocks on M4 to M7,
+# near the M5 wire that the tree was built for. With clocks on M2 to M7 the routed clock leaves
+# were slower than the tree's estimate and hold at FF missed by 107 ps instead of 73 ps.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 file mkdir $build/reports
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
+# Route the 10% most critical nets first and weigh wire resistance, or the long nets of the
+# linear layer detour through the crowded centre band (setup at SS -276 ps against -39 ps
+# with both, on run 09's placement).
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt \
+  -critical_nets_percentage 10 -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_slack
 puts "route: global routing done at [expr {[clock seconds] - $stage_start}] s"
 
-# Repair slew and capacitance on the routed wires, then setup and hold, rerouting what moved
+# Repair slew and capacitance on the routed wires, then setup, rerouting what moved
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+report_slack
+puts "route: setup repaired at [expr {[clock seconds] - $stage_start}] s"
+
+# Keep the setup repair apart, since hold repair on routed wires can take an hour
+write_db $build/5_1_setup.odb
+
+# Repair hold with scan_en free for the shift paths, then legalize and reroute
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]

@@ -39,7 +39,7 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
   set slack [get_property $pin slack_max]
   if {$slack ne "INF" && $slack < 0} { incr failing }
 }
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 if {$failing <= 200} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
