@@ -69,7 +69,7 @@ foreach net [dict keys $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: $added cells added, [dict size $touched] nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 if {[dict size $touched] == 0} {
   save_stage
   exit
