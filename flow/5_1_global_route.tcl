@@ -28,16 +28,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+# Cap the setup repair, which took over 15 minutes without a first report on 1,232 failing
+# endpoints. Setup that misses by this much belongs to the clock tree and placement.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 -max_iterations 500
 report_slack
 puts "route: setup repaired at [expr {[clock seconds] - $stage_start}] s"
 
-# Keep the setup repair apart, since hold repair on routed wires can take an hour
-write_db $build/5_1_setup.odb
-
-# Repair hold with scan_en free for the shift paths, then legalize and reroute
+# Repair hold with scan_en free for the shift paths, then legalize and reroute. A hold fix may
+# cost setup here, because a hold miss fails at every clock rate and setup is far from met.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -41,13 +41,16 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+# Hold fixes may cost setup only where setup is already left to the earlier stages.
+set hold_options {}
 if {$failing <= 200} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
 } else {
   puts "eco: $failing setup endpoints fail, setup left to the stages before routing"
+  set hold_options -allow_setup_violations
 }
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_utilization 80
+repair_timing -hold -hold_margin 5 -max_utilization 80 {*}$hold_options
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
