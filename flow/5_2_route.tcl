@@ -8,7 +8,7 @@ load_timing {ss ff}
 # that does not converge still reaches fill and sign-off, with its violations counted there.
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $build/reports
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 \
+detailed_route -droute_end_iter 20 \
   -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts "route: detailed routing done at [expr {[clock seconds] - $stage_start}] s"
 
