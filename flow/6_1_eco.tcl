@@ -77,7 +77,7 @@ if {[dict size $touched] == 0} {
   save_stage
   exit
 }
-detailed_route \
+detailed_route -droute_end_iter 0 \
   -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
 extract 6_1_eco_after
 report_slack
