@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 load_timing {ss ff}
 set block [ord::get_db_block]
 
-# Fill the rows. Plain fillers only, since decap cells added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill the rows. Plain fillers only, since decap cells added after routing can break spacing to
+# wires. Each threshold voltage needs its own, because the placer matches a gap's implant.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
