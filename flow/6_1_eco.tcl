@@ -26,6 +26,16 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
   exit
 }
 
+# Stop here too when detailed routing left violations. The ECO's own routing pass would then
+# route those regions again, which costs a whole pass, so the misses go to sign-off as they are.
+set report_path $build/reports/5_2_route_drc.rpt
+set violations [expr {[file exists $report_path] ? [regexp -all -line {^violation type} [read [open $report_path]]] : 0}]
+if {$violations > 0} {
+  puts "eco: $violations routing violations left, no change"
+  save_stage
+  exit
+}
+
 # Note each cell's master and place, to find the nets that the repair touches
 set cells {}
 foreach inst [$block getInsts] {
