@@ -27,9 +27,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {![regexp {^FILLER} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
-    if {![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend cells $inst }
+    if {![regexp {^(DECAP|TAPCELL)} [$master getName]]} { lappend cells $inst }
   }
   if {![$inst isPlaced]} { fail "[$inst getName] is not placed" }
 }
@@ -163,13 +163,15 @@ puts "check: routing layers"
 if {$signal_layers ne {M1 M7}} { fail "the flow routes signals on $signal_layers" }
 set top [scan [string range [lindex $signal_layers 1] 1 end] %d]
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top} { incr high_wires; break }
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top} { incr high_wires; break }
   }
 }
 if {$high_wires > 0} { fail "$high_wires signal nets routed above [lindex $signal_layers 1]" }
