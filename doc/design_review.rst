@@ -81,8 +81,9 @@ Serious
      - Hold buffers are counted, the SRAM clock pins hang on the register tree after clock-tree
        synthesis, and the registers beside the macro pins are removed, since a read needs about
        400 ps of 909.
-     - ``scripts/cell_count.tcl``, runs 01, 02 and 04 (hold buffers counted apart; the count
-       after the clock tree and hold repair is not recorded yet)
+     - ``scripts/cell_count.tcl``, runs 01, 02 and 04 (hold buffers counted apart), and run 10
+       (13,084 hold buffers after the clock tree and its repair, 14,700 of 100,085 cells on the
+       routed layout)
    * - C1
      - With the asynchronous assertion of ``core_rst_n`` used directly, flops with a synchronous
        reset on either side of a clock edge can see it at different edges, and a defaults row's

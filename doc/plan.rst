@@ -477,8 +477,10 @@ synthesized cells, macros aside                  79,652            run 08
 placed cells, taps aside                         82,398            run 08
 utilization after placement, taps counted        56.3%             run 08
 setup WNS at SS after placement repair           25.0 ps           run 08
-cells after the clock tree and hold repair       95,844            run 09
-hold buffers among them                          12,038            run 09
+cells after the clock tree and hold repair       98,088            run 10
+hold buffers among them                          13,084            run 10
+cells on the routed layout                       100,085           run 10
+hold buffers among them                          14,700            run 10
 ===============================================  ================  ==========================
 
 The placements, the clock trees and the routing passes are recorded in ``runs/``, and the

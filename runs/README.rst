@@ -22,9 +22,13 @@ Rows without a record decided nothing new.
    08   logic depth (frozen)   place+repair  25.0      0           19.5      n/a       n/a    11,188 um2  08-logic-depth.rst
    09   logic depth (frozen)   cts+repair    8.6       0           -19.6     n/a       n/a    12,245 um2  09-frozen-rtl-clock-tree.rst
    09b  logic depth (frozen)   global route  -289.3    -171,539    -106.8    0         n/a    12,245 um2  09-frozen-rtl-clock-tree.rst
+   10   logic depth (frozen)   cts+repair    6.4       0           11.1      n/a       n/a    12,461 um2  10-first-routed-layout.rst
+   10b  logic depth (frozen)   global route  -347.5    -83,268     3.9       41        n/a    n/a         10-first-routed-layout.rst
+   10c  logic depth (frozen)   final         -327.5    -76,007     -12.1     n/a       36963  n/a         10-first-routed-layout.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
 
-Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 and 09
-carry the frozen RTL. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
-cloning and the placement stage's setup repair and leakage recovery. Run 05 has propagated clocks
-and gives the worse hold figure of SS and FF.
+Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 10
+carry the frozen RTL, and run 10 is the first to reach GDS, after one detailed-routing pass.
+Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
+cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
+and give the worse hold figure of SS and FF.

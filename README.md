@@ -8,59 +8,69 @@ its context and depth, on a second 256-bit AXI4-Stream. The hash is Poseidon2 ov
 p3-koala-bear 0.8.0. Configuration and the empty-subtree defaults are loaded over AHB-Lite on an
 asynchronous fabric clock. The block is closed flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
-![Placement density of the frozen RTL after the clock tree and its repair, run 09](runs/09-density.png)
+![Layout of the frozen RTL after the first detailed-routing pass and fill, run 10](runs/10-layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review
 table is doc/design_review.rst and the integration notes are doc/integration.rst.
 
 ## Targets and results
 
-The RTL at this commit is frozen (section RTL freeze). It has been through placement (run 08)
-and the clock tree with its repair (run 09). Runs 04 to 07 are on the RTL before the freeze
-(commit 8825864), and run 07 is the only one that reached detailed routing. Timing is func mode
-at SS with 5% OCV and 27 ps setup uncertainty; runs before the clock tree use ideal clocks.
+The RTL at this commit is frozen (section RTL freeze). Run 10 took it through the whole flow to
+GDS with `make signoff`, and the full `signoff run` judged the result: the layout is routed but
+not clean, and timing is not met (section Sign-off status). Runs 04 to 07 are on the RTL before
+the freeze (commit 8825864). Timing is func mode at SS with 5% OCV and 27 ps setup uncertainty;
+runs before the clock tree use ideal clocks, and run 10's final figures use extracted parasitics.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps, WNS >= 0 | frozen RTL: 25.0 ps after placement repair, 8.6 ps after the clock tree and its repair (FF 197.8 ps), -289.3 ps at global route before its repair; RTL before freeze: -111.1 ps at global route after repair | runs 08, 09, 07 |
-| hold at FF | WNS >= 0 | frozen RTL: -19.6 ps after the clock-tree repair (SS -9.9 ps), -106.8 ps at global route before its repair; RTL before freeze: -8.2 ps at global route (SS 27.0 ps) | runs 09, 07 |
-| placed timing (trial netlist) | within 45 ps of the period | 25.0 ps (met); -29.8 ps before freeze | runs 08, 04 |
-| throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check, runs 07 and 08 |
+| core clock, setup at SS | 909 ps, WNS >= 0 | -327.5 ps on the routed layout (910 endpoints, TNS -76.0 ns; TT -9.9 ps, FF 140.2 ps); 6.4 ps after the clock tree and its repair; -74.0 ps at global route after setup repair and -347.5 ps after hold repair | run 10 |
+| hold at FF | WNS >= 0 | -12.1 ps on the routed layout (20 endpoints; SS 17.2 ps); 11.1 ps after the clock-tree repair | run 10 |
+| placed timing (trial netlist) | within 45 ps of the period | 19.7 ps (met) | run 10 |
+| throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check, run 10 |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
-| lane stage balance | worst setup slacks within 100 ps | 82.7 ps after the clock tree (run 07); 80.2 ps on the frozen RTL after placement | runs 07, 08 |
-| fanout after cloning | at most 32 sinks | 32 | runs 07, 08 |
-| SLVT share | at most 28% of cells | 7.4% after the clock tree (run 07); 7.4% on the frozen RTL after placement (run 08) | runs 07, 08 |
+| lane stage balance | worst setup slacks within 100 ps | 60.5 ps on the routed layout | scripts/lane_stage_slack.tcl, run 10 |
+| fanout after cloning | at most 32 sinks | 32 | scripts/check_fanout.tcl, run 10 |
+| SLVT share | at most 28% of cells | 7.4% on the routed layout | scripts/slvt_share.tcl, run 10 |
 | outline | rectangle 1.6:1 at 53% starting utilization | core 257.472 x 160.920 um, die 259.632 x 163.080 um, fixed at RTL freeze | run 08 |
-| size | about 52,000 placed cells (ceiling 104,000) | 79,652 synthesized and 82,398 placed on the frozen RTL; 102,413 after the clock tree before freeze | runs 08, 07 |
-| pins | ingress west, egress east, clocks, resets, AHB north | as placed, checked by scripts/check_floorplan.tcl | runs 07, 08 |
-| signal layers | M1 to M7 | global routing on M2 to M7 with no overflow; detailed routing not finished | run 07 |
-| static IR drop | 3% per rail, 3 mW per macro | not measured yet (needs a routed layout) | |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the frozen RTL | signoff mutants check, run 08 |
-| coverage | 90% of lines and branches | 99.8% and 98.7% on the frozen RTL | signoff coverage check, run 08 |
+| size | about 52,000 placed cells (ceiling 104,000) | 79,644 synthesized, 83,440 placed, 100,085 on the routed layout (14,700 of them hold buffers) | run 10 |
+| pins | ingress west, egress east, clocks, resets, AHB north | as placed, checked by scripts/check_floorplan.tcl on the routed layout | run 10 |
+| signal layers | M1 to M7 | routed on M2 to M7, nothing above M7; 36,963 router violations after the first detailed-routing pass | run 10 |
+| static IR drop | 3% per rail, 3 mW per macro | 3.96% on VDD and 3.52% on VSS (missed) | signoff ir check, run 10 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | signoff mutants check, run 10 |
+| coverage | 90% of lines and branches | 99.8% and 98.7% | signoff coverage check, run 10 |
 
 The block is not signed off. Every known miss stands in signoff/pending with its figure.
 
 ## Sign-off status
 
-Run 07 took the RTL before the freeze to detailed routing. Global routing had no overflow, but
-detailed routing took 45 minutes an iteration and still had about 9,000 violations in its second
-iteration, so it was stopped, and there is no routed database, GDS or full `signoff run` yet.
-On that run's netlist the function and logic groups of `signoff run` passed except the rtl
-check, which pairs the final netlist's registers with the RTL's and finds no partner for the
-cloning stage's register copies. The equivalence of the final and the synthesized netlist
-passes, and the bench passes on both. The same groups give the same result on the frozen RTL's
-placed netlist (run 08). The placement, grid and macro checks passed on run 07's clock-tree
-database. The timing, routing, antenna, power, IR drop, DRC and LVS checks need the routed layout
-and are listed as pending. runs/signoff.csv holds the figures of the frozen RTL's function and
-logic run.
+Run 10 is the first full pass: `make signoff` on a clean checkout took the frozen RTL through
+global routing, one detailed-routing pass, fill, GDS and the hand-off views, ran the whole
+`signoff run signoff/smu.toml` in both modes, and then the project's own checks. The synthesis,
+floorplan and scan-stitch databases came from the build folder of run 09, whose sources had the
+same content, so that run restarted at global placement. The verdict is SIGNOFF FAIL.
 
-The setup misses of run 07 were logic depth in the RTL: the worst path had 885 ps of logic in
-40 cells. Run 08 shortened the lane grant, the partial-round result path, the lane's operand and
-cube stages, and the stream enables, which gave 25.0 ps of setup slack after placement instead of
--29.8 ps, with 5,127 fewer placed cells, and 8.6 ps after the clock tree (run 09). With
-global-route parasitics, though, the frozen RTL misses setup by 289.3 ps before repair, mostly on
-the long nets of the held partial-round result, and hold by 106.8 ps at FF on routed clock
-leaves that the tree's estimate did not foresee (run 09).
+These checks pass: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure,
+crossings, placement, macros, grid, power (85.2 mW on the workload), parasitics, corners, sdc,
+constrained, exceptions and goals. The kit has no antenna rules. These miss and are listed in
+signoff/pending with their figures: rtl, slack, electrical, clocks, ir, routing, drc and lvs.
+The last three follow from the routing violations that a single detailed-routing pass leaves
+(36,963 in the router's count), and run 10's record gives their causes
+(runs/10-first-routed-layout.rst).
+
+Timing misses setup by 327.5 ps at SS on the routed layout. The placement was spread to a
+density of 0.50 because run 09's centre band was saturated, and on the spread placement the
+clock nets of the linear layer's gated groups span most of the die. Those groups' clocks arrive
+late after routing (core_clk skew 216.6 ps at SS), the hold misses that this causes were mended
+at global route, and the hold buffers cost 273 ps of setup. On run 09's denser placement the
+same global route gave -39.1 ps of setup and -13.4 ps of hold at FF before any repair, so the
+next pass goes back to that placement with the routing options of run 10, or keeps the gated
+groups together.
+
+The rtl check fails because synthesis's memory pass merges and widens the RTL's register arrays
+and because the cloned registers' names are not read as copies. Mapping those arrays to
+flip-flops ahead of that pass and renaming the copies made the check pass on a trial placed
+netlist, but that change reruns the whole flow and is not in run 10. The equivalence of the
+final and the synthesized netlist passes, and the bench passes on both.
 
 ## RTL freeze
 
@@ -80,27 +90,29 @@ report, a review or a failing test.
 
 Closed: the reference model (cross-checked with p3-koala-bear 0.8.0 on 4,096 permutations), the
 frozen RTL with two lanes, the self-checking testbench with nine runs, the unit tests, mutants
-and coverage, the constraints for both modes, the crossings and structure checks, and the flow
+and coverage, the constraints for both modes, the crossings and structure checks, the flow
 through placement with register cloning, scan stitching (16 chains) and setup met after
-placement repair.
+placement repair, and a first pass of the whole flow to GDS and sign-off (run 10).
 
 Open:
-- Detailed routing has not converged on this design (run 07), so fill, GDS, the hand-off views,
-  the full `signoff run` and the own checks on the final layout have not been run. The frozen
-  RTL has fewer cells and met timing after the clock tree, and is the next design to route,
-  after the fixes that run 09's global route calls for: clock nets on the upper layers that the
-  tree was built for, a placement wire estimate nearer to the global route's, and short nets for
-  the held partial-round result.
-- Hold misses by 19.6 ps at FF and 9.9 ps at SS after the clock-tree repair of the frozen RTL
-  (run 09), with 12,038 hold buffers. The clock gates spread the gated registers over 116 ps,
-  since the tree builder balances each gate's subtree but not the gates against each other.
+- Detailed routing runs one pass only and leaves 36,963 violations, since each pass takes 35 to
+  50 minutes on this design. Most lie near x 78 to 104 um, y 54 to 81 um, where the linear
+  layer's logic and 635 hold buffers fill the rows and global routing overflowed (run 10).
+- Setup misses by 327.5 ps and hold by 12.1 ps at FF on the routed layout, because the gated
+  clock groups of the linear layer arrive late on the spread placement (see Sign-off status).
+- Static IR drop is 3.96% on VDD and 3.52% on VSS against 3%, the worst at the defaults SRAM in
+  the north row (run 10).
+- The ECO stage after routing is left out while routing violations remain, so no repair acts on
+  the extracted parasitics (143 pins over the slew limit at SS).
+- `make signoff` has run from a clean checkout but not from an empty build folder: run 10 reused
+  the synthesis through scan-stitch databases of run 09, whose sources had the same content.
 - The rtl check of `signoff run` fails on register matching (see Sign-off status).
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
   bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
-- The design is 82,398 placed cells against a plan of about 52,000. Two lanes are the fewest that
+- The design is 100,085 cells on the routed layout against a plan of about 52,000. Two lanes are the fewest that
   meet the throughput (one lane gives 180 cycles per compression in tests/perm), so LANES stays at
   2. The linear layer is the largest unit.
-- The lane stage balance is met on the placed design (80.2 ps, run 08), but the lane's own
+- The lane stage balance is met on the routed layout (60.5 ps, run 10), but the lane's own
   estimate without placement gives 151.3 ps, so the margin rests on placement and repair.
 - Three mutants survive the testbench. Two change only behaviour that the specification leaves
   free (a leaf starting one cycle late after a push, and a forward flag set for one cycle at the
@@ -131,9 +143,9 @@ line counts the steps that passed and failed.
 
 `make signoff` rebuilds every result from a clean checkout through GDS and the hand-off views,
 runs the whole `signoff run signoff/smu.toml`, and then the project's own checks on the final
-layout. It takes hours and runs outside CI, and it has not yet completed on this design, since
-detailed routing has not converged (run 07). `make own-checks DB=build/flow/3_4_place.odb` runs the
-own checks on an earlier database.
+layout. It takes hours and runs outside CI (run 10: 3 hours 11 minutes of flow from global routing
+on, and 42 minutes of sign-off). `make own-checks DB=build/flow/3_4_place.odb` runs the own
+checks on an earlier database.
 
 The design is flat, so timing across a hierarchy of hardened blocks does not apply. Timing through
 the SRAM macros rests on their typical-only Liberty views with a 10% derate, so those figures are
