@@ -2,9 +2,10 @@ Run 10: the frozen RTL to GDS
 =============================
 
 The frozen RTL through the whole flow to GDS and a full ``signoff run``, by ``make signoff`` on a
-clean checkout of the commit named in the README. The synthesis and floorplan databases came
-from the build folder of run 09, whose sources had the same content, so the flow restarted at
-global placement. Every stage ran on eight threads.
+clean clone of main. The clone was brought forward to each flow fix below before the stage that
+uses it, the last at commit 87d864a. The synthesis, floorplan and scan databases came from the
+build folder of run 09, whose sources had the same content, so the flow restarted at global
+placement. Every stage ran on eight threads.
 
 Placement
 ---------
@@ -141,7 +142,9 @@ unrecorded figure (record). The list now holds run 10's misses:
    rtl           3,678 of 9,909 registers differ
    ============  ==================================================================================
 
-Power on the bench's workload is 85.2 mW, 48.7 mW of it in the SRAMs' Liberty figures.
+Power on the bench's workload is 85.2 mW, 48.7 mW of it in the SRAMs' Liberty figures. A second
+full run with ``--record`` and the renewed list wrote ``runs/signoff.csv`` and ended SIGNOFF
+OPEN, with 20 checks passed and these eight open.
 
 Own checks
 ----------

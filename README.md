@@ -55,7 +55,9 @@ constrained, exceptions and goals. The kit has no antenna rules. These miss and 
 signoff/pending with their figures: rtl, slack, electrical, clocks, ir, routing, drc and lvs.
 The last three follow from the routing violations that a single detailed-routing pass leaves
 (36,963 in the router's count), and run 10's record gives their causes
-(runs/10-first-routed-layout.rst).
+(runs/10-first-routed-layout.rst). With the pending list renewed, a second full run with
+`--record` wrote runs/signoff.csv and ended SIGNOFF OPEN: 20 checks passed and the eight listed
+ones are open.
 
 Timing misses setup by 327.5 ps at SS on the routed layout. The placement was spread to a
 density of 0.50 because run 09's centre band was saturated, and on the spread placement the
