@@ -75,3 +75,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_compression"
 max = 112.0
+
+# outline fixed at RTL freeze: rectangle 1.6:1 at 53% starting utilization,
+# die 259.632 x 163.080 um
+[[goal]]
+figure = "die_area_um2"
+min = 42330.0
+max = 42350.0
