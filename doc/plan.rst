@@ -495,10 +495,10 @@ The macros cover 6 x 33.25 x 46.8 + 2 x 16.72 x 84 = 12,146 um2, and the cells o
 RTL's synthesis cover 9,832 um2, so the core is (12,146 + 9,832) / 0.53 = 41,468 um2, which gives
 257.5 x 160.9 um at 1.6:1 on the row and site grid. The die adds a margin of 1.08 um on every
 side for the pins. At RTL freeze the outline is fixed at a core of
-257.472 x 160.920 um (41,432 um2) and a die of 259.632 x 163.080 um (42,341 um2). The flow still
-derives it from the synthesis, which gives exactly these figures for the frozen RTL, and the
-sign-off configuration holds them as goals, so an RTL change that would move the outline fails
-sign-off until the floorplan stage is given the fixed figures.
+257.472 x 160.920 um (41,432 um2) and a die of 259.632 x 163.080 um (42,341 um2). The floorplan
+stage takes these figures as given, and the sign-off configuration holds them as goals. Synthesis
+with the flip-flops under their RTL names covers 9,852 um2 of cells, which would have
+given the core one more row, so the starting utilization is now 53.1%.
 
 ::
 

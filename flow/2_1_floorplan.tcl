@@ -17,12 +17,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core at the starting utilization, long west to east, on the row and site grid
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+# Hold the core at the outline fixed at RTL freeze, 4768 sites by 596 rows
+set core_width [expr {4768 * 0.054}]
+set core_height [expr {596 * 0.27}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -185,7 +185,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set driver $inst
         set net $output_net
       } else {
-        set driver [odb::dbInst_create $block [$inst getMaster] "${name}_clone$index"]
+        # Name the copy <register>$clone<n>, which the rtl check reads as the name of its register.
+        set driver [odb::dbInst_create $block [$inst getMaster] "${name}\$clone$index"]
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]

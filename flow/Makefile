@@ -51,10 +51,13 @@ $(STAMPS)/$(1).sum: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) sources changed"; fi
 endef
 
-$(eval $(call stamp,1_synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/config.mk $(SDC)))
+# ORFS dates its results against the RTL alone, so they are cleared first to make a
+# change of config.mk or of the hook take effect.
+$(eval $(call stamp,1_synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/synth_names.tcl $(SDC)))
 $(NETLIST): $(STAMPS)/1_synth.sum
 	mkdir -p $(LOG)
-	$(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_VARS) synth > $(LOG)/1_synth.log 2>&1
+	$(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_VARS) clean_synth > $(LOG)/1_synth.log 2>&1
+	$(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_VARS) synth >> $(LOG)/1_synth.log 2>&1
 	grep -m1 "cells$$" $(ORFS_WORK)/reports/asap7/smu/base/synth_stat.txt
 
 $(FLOW_BUILD)/1_synth.v: $(NETLIST)

@@ -22,7 +22,6 @@ set sram_instances {
 }
 
 # Floorplan targets
-set core_utilization 0.53
 set aspect_ratio 1.6
 set core_margin 1.08
 set macro_halo 2.0

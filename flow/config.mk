@@ -20,6 +20,9 @@ export ABC_AREA = 1
 # stitching find u_config registers by name, so state machines are kept as written.
 export SYNTH_ARGS = -noabc -nofsm
 
+# The flip-flops keep their RTL names through a hook at the read step
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_names.tcl
+
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -33,7 +33,7 @@ foreach line $lines {
   set escaped [string map {[ \\[ ] \\]} $name]
   set members {}
   for {set index 0} {$index < $copies} {incr index} {
-    set member_name [expr {$index == 0 ? $escaped : "${escaped}_clone$index"}]
+    set member_name [expr {$index == 0 ? $escaped : "${escaped}\$clone$index"}]
     set member [$block findInst $member_name]
     if {$member eq "NULL"} {
       error "cloning report: no instance $member_name"
