@@ -8,6 +8,89 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Clone each clock gate by sink cluster and place every copy at its cluster. Gates whose
+# registers spread across the die otherwise get a subtree of their own that arrives late.
+set gate_span 30.0
+set gate_sinks 32
+proc sink_clusters {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  if {$width + $height <= $::gate_span && [llength $sinks] <= $::gate_sinks} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lmap sink $sinks {list $sink {*}[lrange [$sink getAvgXY] 1 2]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set upper [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [sink_clusters $lower] [sink_clusters $upper]]
+}
+set gates [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+file mkdir $build/reports
+set gate_report [open $build/reports/clock_gates.txt w]
+puts $gate_report [format "%-64s %6s %7s %14s %14s" gate sinks copies "span before" "span after"]
+set copies 0
+foreach gate $gates {
+  set name [$gate getName]
+  set output_net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  set clusters [sink_clusters $sinks]
+  set spans {}
+  foreach cluster [concat [list $sinks] $clusters] {
+    set xs [lmap sink $cluster {lindex [$sink getAvgXY] 1}]
+    set ys [lmap sink $cluster {lindex [$sink getAvgXY] 2}]
+    lappend spans [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  }
+  set index 0
+  foreach cluster $clusters {
+    set xs [lmap sink $cluster {lindex [$sink getAvgXY] 1}]
+    set ys [lmap sink $cluster {lindex [$sink getAvgXY] 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$index == 0} {
+      set driver $gate
+    } else {
+      set driver [odb::dbInst_create $block [$gate getMaster] "${name}\$clone$index"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$output_net getName]_clone$index"]
+      $net setSigType CLOCK
+      [$driver findITerm GCLK] connect $net
+      foreach sink $cluster {
+        $sink disconnect
+        $sink connect $net
+      }
+      incr copies
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    incr index
+  }
+  puts $gate_report [format "%-64s %6d %7d %14.1f %14.1f" [string map {\\ {}} $name] [llength $sinks] \
+    [llength $clusters] [lindex $spans 0] [tcl::mathfunc::max {*}[lrange $spans 1 end]]]
+}
+close $gate_report
+puts "cts: [llength $gates] clock gates, $copies copies placed at their sink clusters"
+detailed_placement
+estimate_parasitics -placement
+report_slack
+
 # Take the SRAM clock pins off the clock net, so the tree builder puts no macro tree beside the registers'
 set sram_clocks {}
 foreach {label name master} $sram_instances {
@@ -53,7 +136,9 @@ foreach net [$block getNets] {
   if {$root ne ""} { dict lappend leaves $root [list $net $driver] }
 }
 
-# Hang each SRAM clock pin on the nearest of those leaf nets
+# Drive each SRAM clock pin from a buffer of its own on the net that feeds the nearest of
+# those leaf buffers. On a leaf net the macro's pin load made it the latest sink of the tree,
+# and on the feeding net it slowed every leaf below.
 dict for {label entry} $sram_clocks {
   lassign $entry iterm root_net
   set root [lindex [lmap bterm [$root_net getBTerms] {$bterm getName}] 0]
@@ -69,14 +154,76 @@ dict for {label entry} $sram_clocks {
     error "cts: no register leaf net of '$root' for $label"
   }
   lassign $best distance net
+  set net [[[lindex [lmap leaf [dict get $leaves $root] {
+    if {[lindex $leaf 0] ne $net} continue
+    lindex $leaf 1
+  }] 0] findITerm A] getNet]
   $iterm connect $net
-  puts [format "cts: %s clock on %s, driver %.1f um away" $label [$net getName] [expr {$distance / 1000.0}]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [list "[[$iterm getInst] getName]/clk"] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "clock_sram_$label" \
+    -net_name "clock_sram_net_$label"
+  puts [format "cts: %s clock buffered from %s, leaf driver %.1f um away" $label [$net getName] [expr {$distance / 1000.0}]]
 }
 
 # Read the constraints again with the tree built, so port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 estimate_parasitics -placement
+report_slack
+
+# Delay the clock gates whose registers clock early, one buffer at each gate's clock input
+# a round, against the median arrival of the ungated registers of core_clk at SS
+proc clock_arrival {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[gate_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set ungated {}
+foreach leaf [dict get $leaves core_clk] {
+  foreach iterm [[lindex $leaf 0] getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [$iterm isClocked]} {
+      lappend ungated [clock_arrival $iterm]
+    }
+  }
+}
+set ungated [lsort -real $ungated]
+set target [lindex $ungated [expr {[llength $ungated] / 2}]]
+puts [format "cts: median ungated core_clk arrival %.1f ps over %d registers" $target [llength $ungated]]
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 12.0
+set delayed 0
+for {set round 1} {$round <= 4} {incr round} {
+  set early {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set sinks [gate_sinks [[$gate findITerm GCLK] getNet]]
+    set arrivals [lmap sink $sinks {clock_arrival $sink}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$target - $mean > $delay_step} { lappend early $gate }
+  }
+  foreach gate $early {
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -net [[$clock_pin getNet] getName] \
+      -load_pins [list "[$gate getName]/CLK"] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "clock_delay_${round}_$delayed" -net_name "clock_delay_net_${round}_$delayed"
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts "cts: delay round $round, [llength $early] clock gates delayed by one buffer"
+  if {![llength $early]} break
+}
 report_slack
 
 # Legalize the tree buffers

@@ -4,12 +4,10 @@ load_stage
 set ::clock_tree_built 1
 load_timing {ss ff}
 
-# Route on M2 to M7 from the global routing guides. Only the first pass runs, since each pass
-# takes 35 to 50 minutes on this design and run 07 still had 9,000 violations after three;
-# the layout then reaches fill and sign-off, with its violations counted there.
+# Route on M2 to M7 from the global routing guides, to convergence
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $build/reports
-detailed_route -droute_end_iter 0 \
+detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts "route: detailed routing done at [expr {[clock seconds] - $stage_start}] s"
 
