@@ -33,8 +33,10 @@ report_slack
 puts "place: setup repaired at [expr {[clock seconds] - $stage_start}] s"
 
 # Recover leakage in the input cones of the lane registers. Cells with slack to spare go from
-# LVT to RVT and from SLVT to LVT, two in five at random in each round so that the cells of one
-# path are not all taken at once, and a swap that leaves its cell under 50 ps is undone.
+# LVT to RVT and from SLVT to LVT, and RVT cells to the next smaller drive, two in five at random
+# in each round so that the cells of one path are not all taken at once, and a swap that leaves
+# its cell under 50 ps is undone. Downsizing slows the short stages that RVT alone left over
+# 100 ps faster than the slowest stage of their lane.
 # A swap drops the wire parasitics of the cell's nets, so they are estimated again after each
 # batch. Synthesis leaves the lane logic without its unit's name, so the cones are traced.
 # The fast stages give up slack, so the stages' worst slacks close up.
@@ -72,15 +74,40 @@ while {[llength $nets]} {
 }
 puts "place: [llength $lane_cells] lane cells for power recovery"
 set slower {_SL _L _L _R}
+set smaller {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.*)x([0-9]+)(f?_ASAP7_75t_R)$} [$master getName] -> family size suffix]} {
+      dict lappend smaller $family$suffix [list $size $master]
+    }
+  }
+}
+proc smaller_master {name} {
+  if {![regexp {^(.*)x([0-9]+)(f?_ASAP7_75t_R)$} $name -> family size suffix]} { return NULL }
+  set best NULL
+  set best_size 0
+  foreach entry [dict get $::smaller $family$suffix] {
+    lassign $entry other master
+    if {$other < $size && $other > $best_size} {
+      set best $master
+      set best_size $other
+    }
+  }
+  return $best
+}
 set undone_cells {}
 expr {srand(1)}
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
   set swapped {}
   foreach cell $lane_cells {
     lassign $cell inst pin
-    if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} [[$inst getMaster] getName] -> base flavor]} continue
+    set name [[$inst getMaster] getName]
     if {[dict exists $undone_cells $inst] || [cell_slack $pin] < $recovery_margin + 30} continue
-    set target [$db findMaster $base[dict get $slower $flavor]]
+    if {[regexp {^(.*_ASAP7_75t)(_SL|_L)$} $name -> base flavor]} {
+      set target [$db findMaster $base[dict get $slower $flavor]]
+    } else {
+      set target [smaller_master $name]
+    }
     if {$target ne "NULL" && rand() < 0.4} { lappend swapped [list $inst $pin [$inst getMaster] $target] }
   }
   foreach swap $swapped {

@@ -1,6 +1,136 @@
 # Timing repair after the tree
 source flow/common.tcl
 load_stage
+set block [ord::get_db_block]
+
+# Reorder each scan chain so that flops on one clock leaf follow each other. The chains were
+# stitched by location before the tree, and a neighbour on another leaf is a hold miss.
+proc scan_source {iterm} {
+  # Follow a net back through buffers to the flop or port that drives it
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [list port $bterm] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return [list flop $inst] }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return {} }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+set successor {}
+set heads {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set source [scan_source [$inst findITerm SI]]
+  if {[lindex $source 0] eq "flop"} {
+    dict set successor [lindex $source 1] $inst
+  } elseif {[lindex $source 0] eq "port"} {
+    dict set heads [[lindex $source 1] getName] $inst
+  } else {
+    error "scan: no scan source for [$inst getName]"
+  }
+}
+proc leaf_of {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+set moved 0
+set leaf_changes_before 0
+set leaf_changes_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set inst [dict get $heads "scan_in\[$chain\]"]
+  set flops {}
+  while {1} {
+    lappend flops $inst
+    if {![dict exists $successor $inst]} break
+    set inst [dict get $successor $inst]
+  }
+  # Synchronizer stages stay together and in order
+  set units {}
+  foreach inst $flops {
+    if {[regexp {^(u_config\..*sync[^.]*)\.} [$inst getName] -> group] && [llength $units] &&
+        [regexp "^[string map {. \\. [ \\[ ] \\]} $group]\\." [[lindex $units end end] getName]]} {
+      lset units end [concat [lindex $units end] [list $inst]]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  set first {}
+  set index 0
+  set keyed {}
+  foreach unit $units {
+    set leaf [leaf_of [lindex $unit 0]]
+    if {![dict exists $first $leaf]} { dict set first $leaf $index }
+    lappend keyed [list [dict get $first $leaf] $index $unit]
+    incr index
+  }
+  set ordered [concat {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]]
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    if {[leaf_of [lindex $flops $i]] ne [leaf_of [lindex $flops [expr {$i - 1}]]]} { incr leaf_changes_before }
+    if {[leaf_of [lindex $ordered $i]] ne [leaf_of [lindex $ordered [expr {$i - 1}]]]} { incr leaf_changes_after }
+  }
+  if {$ordered eq $flops} continue
+
+  # Find what the old tail drives toward scan_out, then rewire
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tail_net [[[lindex $flops end] findITerm QN] getNet]
+  set new_tail_net [[[lindex $ordered end] findITerm QN] getNet]
+  set head_net [[[lindex $flops 0] findITerm SI] getNet]
+  set tail_load port
+  set net [$out_port getNet]
+  while {$net ne $tail_net} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "scan: chain $chain tail does not reach its port through buffers"
+    }
+    set tail_load [$driver findITerm A]
+    set net [$tail_load getNet]
+  }
+  set old_nets {}
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    lappend old_nets [$si getNet]
+    $si disconnect
+  }
+  set previous $head_net
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {$tail_load eq "port"} {
+    $out_port disconnect
+    $out_port connect $previous
+  } else {
+    $tail_load disconnect
+    $tail_load connect $previous
+  }
+  # Remove buffers left driving nothing
+  foreach net [lsort -unique $old_nets] {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
+      if {$loads > 0} break
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
+  incr moved
+}
+puts "scan: $moved chains reordered, clock leaf changes between neighbours $leaf_changes_before before, $leaf_changes_after after"
+
 set ::clock_tree_built 1
 load_timing {ss ff}
 set_wire_rc -clock -layer M5

@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
   dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup only where few endpoints fail, since a wider miss belongs to the stages before routing.
-# Then repair hold with scan_en free for the shift paths, and legalize.
+# Repair slew and load, then setup where few endpoints fail, since a wider miss belongs to the
+# stages before routing. Then repair hold with scan_en free for the shift paths, and legalize.
 set failing 0
 foreach pin [concat [all_registers -data_pins] [all_outputs]] {
   set slack [get_property $pin slack_max]
@@ -51,6 +51,7 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+repair_design
 # Hold fixes may cost setup only where setup is already left to the earlier stages.
 set hold_options {}
 if {$failing <= 200} {
@@ -87,8 +88,7 @@ if {[dict size $touched] == 0} {
   save_stage
   exit
 }
-detailed_route -droute_end_iter 0 \
-  -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
 extract 6_1_eco_after
 report_slack
 

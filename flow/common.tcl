@@ -29,8 +29,9 @@ set channel_width 15.12
 set scan_chains 16
 set signal_layers {M1 M7}
 
-# Register cloning: units, the specification's fanout limit, and the fanout that a failing path may keep
-set clone_units {^(gen_lane\[[0-9]+\]\.u_lane|u_linear_layer|u_round_sequencer)\.}
+# Register cloning: units, the specification's fanout limit, and the fanout that a failing path may keep.
+# The stall path is the ingress ready and queue pointers and the egress entry count.
+set clone_units {^(gen_lane\[[0-9]+\]\.u_lane\.|u_linear_layer\.|u_round_sequencer\.|u_ingress\.(tready_q|head|tail)|u_egress\.claimed)}
 set fanout_limit 32
 set failing_fanout 16
 
