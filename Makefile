@@ -11,7 +11,8 @@ PLACED_DB := build/flow/3_4_place.odb
 
 .PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test \
         bench place check-floorplan early signoff clean flow-final signoff-full own-checks \
-        scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions
+        scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions \
+        stage-slack-report cloning-report
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
@@ -63,7 +64,14 @@ early:
 FINAL_DB := build/flow/6_final.odb
 signoff:
 	DB=$(FINAL_DB) SLEW_ROUTED=--routed SPEF_SS=build/flow/6_final_ss.spef SPEF_FF=build/flow/6_final_ff.spef \
-	  scripts/run_steps.sh flow-final signoff-full lane-test $(OWN_CHECKS)
+	  scripts/run_steps.sh flow-final signoff-full lane-test $(OWN_CHECKS) stage-slack-report cloning-report
+
+# Hand-off reports on the final layout, with the placed figures beside them
+stage-slack-report:
+	THREADS=$(CHECK_THREADS) scripts/stage_slack_report.sh $(PLACED_DB) $(FINAL_DB) build/flow/6_final_ss.spef build/flow/reports/stage_slack.txt
+
+cloning-report:
+	THREADS=$(CHECK_THREADS) scripts/cloning_report.sh $(PLACED_DB) $(FINAL_DB) build/flow/6_final_ss.spef build/flow/reports/cloning.txt
 
 flow-final:
 	$(MAKE) -C flow final views THREADS=$(THREADS)
