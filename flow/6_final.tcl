@@ -20,7 +20,8 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $build/6_final.v
-puts "final: wrote 6_final.def and 6_final.v"
+write_verilog -include_pwr_gnd -remove_cells $physical $build/6_final_power.v
+puts "final: wrote 6_final.def, 6_final.v and 6_final_power.v"
 
 # Extract once, as the kit has one set of rules, and write and read the parasitics for each corner
 define_process_corner -ext_model_index 0 rc

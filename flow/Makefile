@@ -132,14 +132,16 @@ views: $(FLOW_BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/smu_top.gds
 	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/smu_top.v
-	cp $(FLOW_BUILD)/6_final_ss.spef $(VIEWS)/smu_top_ss.spef
-	cp $(FLOW_BUILD)/6_final_ff.spef $(VIEWS)/smu_top_ff.spef
-	cp $(SDC) $(VIEWS)/smu_top.sdc
-	for corner in ss ff; do \
+	cp $(FLOW_BUILD)/6_final_power.v $(VIEWS)/smu_top_power.v
+	for corner in ss tt ff; do cp $(FLOW_BUILD)/6_final_ss.spef $(VIEWS)/smu_top_$$corner.spef; done
+	cp $(SDC) $(VIEWS)/smu_top_func.sdc
+	cp $(PROJECT_ROOT)/constraints/shift.sdc $(VIEWS)/smu_top_shift.sdc
+	for corner in ss tt ff; do \
 	  cd $(PROJECT_ROOT) && STAGE=views CORNER=$$corner INPUT_DB=$(FLOW_BUILD)/6_final.odb VIEWS=$(VIEWS) \
 	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$$corner.log | grep --line-buffered -E "$(PROGRESS)"; \
 	done
 	ls -l $(VIEWS)
+	cd $(VIEWS) && sha1sum smu_top* > manifest.sha1
 
 # Floorplan and scan targets on the placed database
 check: $(FLOW_BUILD)/3_4_place.odb
