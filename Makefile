@@ -10,13 +10,13 @@ SIGNOFF_CONFIG := signoff/smu.toml
 PLACED_DB := build/flow/3_4_place.odb
 
 .PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test \
-        bench place check-floorplan early signoff clean flow-final signoff-full own-checks \
+        bench mutant-proofs place check-floorplan early signoff clean flow-final signoff-full own-checks \
         scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions \
         stage-slack-report cloning-report
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
-	scripts/run_steps.sh model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test bench place check-floorplan early
+	scripts/run_steps.sh model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test bench mutant-proofs place check-floorplan early
 
 # Unit tests
 units: model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test
@@ -48,6 +48,10 @@ ingress-test:
 # Testbench and mutants on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+# Equivalence proofs of the mutants that no testbench run can catch
+mutant-proofs:
+	tests/mutants/run.sh --build build/mutants
 
 # Flow through placement, then the floorplan, scan and constraint checks
 place:

@@ -189,8 +189,10 @@ Backpressure
 Up to 63 results wait in the egress buffer. A context starts a compression only after it has
 reserved an entry, so holding ``m_axis_tready`` at 0 stops the compressions once the buffer is
 full, then fills the queues, and then holds ``s_axis_tready`` at 0. No result is lost or
-duplicated, and nothing else changes in the results. A beat can leave at most every third
-cycle, so do not expect ``m_axis_tvalid`` to stay high on consecutive beats.
+duplicated, and nothing else changes in the results. When every compression waits for an
+entry, the results that follow leave in the same cycles counted from the rise of
+``m_axis_tready``, however long it was held low. A beat can leave at most every third cycle, so
+do not expect ``m_axis_tvalid`` to stay high on consecutive beats.
 
 Configuration registers
 -----------------------

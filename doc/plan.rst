@@ -238,12 +238,16 @@ case includes these two read cycles an update.
 
 The egress buffer holds the results in the order in which they finish. A context reserves an
 entry when it starts a compression, and a start decided while the count is sampled is counted a
-cycle later, so 63 of the 64 entries are usable. A result is written into the macro in the cycle
-in which it finishes. The output register is loaded only when it is empty, so a beat can leave
-every third cycle. The context and depth tags ride in the eight spare bits (bit 31 of each
-element) of the egress word, so no tag file is needed. Depths 2 to 64 are coded as the context
-and depth - 2, and the depth-1 nodes and the root as all ones in the low six bits, with the
-context field telling them apart. The output forces bit 31 of every element to zero.
+cycle later, so 63 of the 64 entries are usable. A context that waits only for an entry asks for
+its start in every cycle, and the start is decided in the first cycle in which an entry is free.
+A block in which every compression waits for an entry is therefore at rest, and the results that
+follow leave in the same cycles, counted from the rise of ``m_axis_tready``, however long it was
+held low. A result is written into the macro in the cycle in which it finishes. The output
+register is loaded only when it is empty, so a beat can leave every third cycle. The context and
+depth tags ride in the eight spare bits (bit 31 of each element) of the egress word, so no tag
+file is needed. Depths 2 to 64 are coded as the context and depth - 2, and the depth-1 nodes and
+the root as all ones in the low six bits, with the context field telling them apart. The output
+forces bit 31 of every element to zero.
 
 After a flush, contexts 1 and 3 take the next batch once the depth-1 compression that reads their
 nodes has started, and contexts 0 and 2 once the root compression has started.

@@ -839,6 +839,7 @@ module smu_tb;
   bit measuring = 0;
   real beat_times [$];
   int beat_contexts [$];
+  int beat_depths [$];
   bit beat_merge [$];
 
   // Drive the update stream and the reset at each falling edge
@@ -887,6 +888,7 @@ module smu_tb;
     if (measuring) begin
       beat_times.push_back($realtime);
       beat_contexts.push_back(context_id);
+      beat_depths.push_back(depth);
       beat_merge.push_back(depth <= 1);
     end
   endfunction
@@ -1625,7 +1627,67 @@ module smu_tb;
     drain("errors");
   endtask
 
+  // Every context fills the egress buffer with 63 results between them, 16
+  // each and 15 in context 3, before context 0 pushes its running leaf and
+  // waits for an entry for the leaf of key 0x4001.
+  localparam int HELD_FILL_CYCLES = 8000;
+  localparam int HELD_WAIT_CYCLES = 1500;
+
+  int held_offsets [$];
+  int held_tags [$];
+
+  task automatic held_leaf_trial(int delay);
+    longint unsigned taken_before;
+    realtime release_time;
+    int last;
+    apply_core_reset();
+    egress_mode = READY_HOLD;
+    ingress_idle_percent = 0;
+    taken_before = egress_taken;
+    for (int c = 0; c < 4; c++) begin
+      traffic.send_update({2'(c), 62'd0}, traffic.random_value());
+      traffic.send_update({2'(c), 62'd1 << (c == 3 ? 13 : 14)}, traffic.random_value());
+    end
+    core_cycles(HELD_FILL_CYCLES);
+    traffic.send_update({2'd0, 62'h4001}, traffic.random_value());
+    core_cycles(HELD_WAIT_CYCLES + delay);
+    check(egress_taken == taken_before && m_axis_tvalid === 1'b1,
+          $sformatf("held leaf: %0d results taken while held, m_axis_tvalid %b", egress_taken - taken_before,
+                    m_axis_tvalid));
+
+    // Release the stream and time each result from here
+    beat_times.delete();
+    beat_contexts.delete();
+    beat_depths.delete();
+    beat_merge.delete();
+    measuring = 1;
+    release_time = $realtime;
+    egress_mode = READY_ALWAYS;
+    drain("held leaf");
+    measuring = 0;
+    held_offsets.delete();
+    held_tags.delete();
+    foreach (beat_times[i]) begin
+      held_offsets.push_back($rtoi((beat_times[i] - release_time) / core_period_ns + 0.5));
+      held_tags.push_back(beat_contexts[i] * 256 + beat_depths[i]);
+    end
+
+    // The leaf must have waited for the first entry that the release freed
+    last = held_offsets.size() - 1;
+    if (last < 1) begin
+      fail($sformatf("held leaf: only %0d results after the release", held_offsets.size()));
+      return;
+    end
+    check(held_offsets.size() == 64 && held_tags[last] == 64 && held_offsets[last] > held_offsets[last - 1] + 100,
+          $sformatf("held leaf: %0d results, the last of context %0d depth %0d at cycle %0d after the release",
+                    held_offsets.size(), held_tags[last] / 256, held_tags[last] % 256, held_offsets[last]));
+    $display("bench: held leaf released %0d cycles after its key was sent, its result %0d cycles later",
+             HELD_WAIT_CYCLES + delay, held_offsets[last]);
+  endtask
+
   task automatic run_backpressure();
+    int first_offsets [$];
+    int first_tags [$];
     longint unsigned taken_before;
     longint unsigned taken_results;
     logic [63:0] flood_key;
@@ -1703,6 +1765,22 @@ module smu_tb;
              reference.expected_total(), low_run, traffic.beats.size());
     egress_mode = READY_ALWAYS;
     drain("egress buffer full");
+
+    // Release a cycle later in the second trial. A block at rest must give every
+    // result in the same cycle counted from the release.
+    $display("bench: a leaf held after its push by a full egress buffer, released in two successive cycles");
+    held_leaf_trial(0);
+    first_offsets = held_offsets;
+    first_tags = held_tags;
+    held_leaf_trial(1);
+    check(first_offsets == held_offsets && first_tags == held_tags,
+          "held leaf: the results after the release differ when it comes a cycle later");
+    foreach (first_offsets[i])
+      if (i < held_offsets.size() && (first_offsets[i] != held_offsets[i] || first_tags[i] != held_tags[i])) begin
+        $display("bench: beat %0d after the release: context and depth %0h at cycle %0d, then %0h at cycle %0d", i,
+                 first_tags[i], first_offsets[i], held_tags[i], held_offsets[i]);
+        break;
+      end
   endtask
 
   task automatic run_config();
