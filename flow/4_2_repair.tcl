@@ -35,6 +35,37 @@ foreach inst [$block getInsts] {
     error "scan: no scan source for [$inst getName]"
   }
 }
+# Of a net and the nets that its buffers drive, the one whose driver lies nearest to a flop.
+# A scan input hung on the root of a buffered output net loads a functional path with its wire.
+# Nets with ports and the given nets, such as those toward a scan output, are passed over.
+proc nearest_tree_net {net inst excluded} {
+  if {[llength [$net getBTerms]]} {
+    return $net
+  }
+  lassign [$inst getLocation] x y
+  set best $net
+  set best_distance -1
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending candidate]
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $excluded $output] && ![llength [$output getBTerms]]} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $best
+}
 proc leaf_of {inst} {
   [[$inst findITerm CLK] getNet] getName
 }
@@ -82,7 +113,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set head_net [[[lindex $flops 0] findITerm SI] getNet]
   set tail_load port
   set net [$out_port getNet]
+  set tail_path {}
   while {$net ne $tail_net} {
+    dict set tail_path $net 1
     set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
@@ -101,7 +134,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set previous $head_net
   foreach inst $ordered {
-    [$inst findITerm SI] connect $previous
+    [$inst findITerm SI] connect [nearest_tree_net $previous $inst $tail_path]
     set previous [[$inst findITerm QN] getNet]
   }
   if {$tail_load eq "port"} {
