@@ -81,7 +81,7 @@ flow-final:
 	$(MAKE) -C flow final views THREADS=$(THREADS)
 
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 
 # Own checks and the flow's checks on one database, before routing too: make own-checks DB=build/flow/4_2_repair.odb
 OWN_CHECKS := scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions

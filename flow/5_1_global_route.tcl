@@ -34,12 +34,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 -max_it
 report_slack
 puts "route: setup repaired at [expr {[clock seconds] - $stage_start}] s"
 
-# Repair what hold the routed wires lost, with scan_en free for the shift paths, then legalize
-# and reroute. Hold is repaired after the tree, and a fix here may not cost setup: in run 10
-# 849 hold buffers that could took 273 ps of setup.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_utilization 75
-set_case_analysis 0 [get_ports scan_en]
+# Legalize and reroute. Hold is repaired after the tree and again on the extracted routed
+# wires, not here: in run 10, 849 hold buffers placed at this stage took 273 ps of setup.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
