@@ -12,7 +12,7 @@ PLACED_DB := build/flow/3_4_place.odb
 .PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test \
         bench mutant-proofs place check-floorplan early signoff clean flow-final signoff-full own-checks \
         scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions \
-        stage-slack-report cloning-report
+        stage-slack-report cloning-report unit-picture
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
@@ -119,6 +119,11 @@ fanout:
 
 regions:
 	$(CHECK_OPENROAD) scripts/region_utilization.tcl 2>&1 | $(CHECK_FILTER)
+
+# Layout picture with the cells coloured by unit: make unit-picture DB=path.odb PNG=path.png
+unit-picture:
+	@test -n "$(DB)" -a -n "$(PNG)" || { echo "unit-picture: give DB=path.odb PNG=path.png"; exit 1; }
+	scripts/unit_picture.sh $(DB) $(PNG)
 
 clean:
 	rm -rf build/*
