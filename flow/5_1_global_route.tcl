@@ -9,6 +9,18 @@ load_timing {ss ff}
 # were slower than the tree's estimate and hold at FF missed by 107 ps instead of 73 ps.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Take the tree's non-default rules off its nets. With rules on 1,627 clock nets, two for each
+# clock gate, the router, once congested, dropped the rule from one net at a time and ran its 30
+# congestion iterations again after each, and had not finished after an hour.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "route: non-default rules taken off $ruled nets"
 pin_access
 file mkdir $build/reports
 # Route the 10% most critical nets first and weigh wire resistance, or the long nets of the
