@@ -38,7 +38,11 @@ set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 puts [format "check: core %.1f x %.1f um, ratio %.2f, utilization %.1f%%" [microns [$core dx]] [microns [$core dy]] $ratio $utilization]
 if {abs($ratio - $aspect_ratio) > 0.02} { fail [format "core ratio %.2f, not %.1f" $ratio $aspect_ratio] }
-if {$utilization < 100 * $core_utilization - 1} { fail [format "utilization %.1f%% under the starting %.0f%%" $utilization [expr {100 * $core_utilization}]] }
+set starting_utilization 0.53
+if {abs([microns [$core dx]] - 257.472) > 0.001 || abs([microns [$core dy]] - 160.920) > 0.001} {
+  fail [format "core %.3f x %.3f um, not the outline fixed at RTL freeze" [microns [$core dx]] [microns [$core dy]]]
+}
+if {$utilization < 100 * $starting_utilization - 1} { fail [format "utilization %.1f%% under the starting %.0f%%" $utilization [expr {100 * $starting_utilization}]] }
 if {$utilization > 70} { fail [format "utilization %.1f%% leaves no room for the tree and repair" $utilization] }
 
 # Macros: the floorplan's instances, orientation, edges
