@@ -23,8 +23,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
 
-# Select the scan path of every flop.
-set_case_analysis 1 [get_ports scan_en]
 # Force the clock gates open and bypass the core reset synchronizer.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -64,6 +62,12 @@ set core_controls [get_ports {core_rst_n scan_en test_mode}]
 set_input_delay {*}$core_outside -max 3000 $core_controls
 set_input_delay {*}$core_outside -min 0 $core_controls
 
+# Scan enable against hclk
+# scan_en is not held by case analysis, because it changes between shift and capture and its
+# tree must meet setup and hold at every SE pin. The flops of chain 15 are on hclk.
+set_input_delay {*}$fabric_outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+
 # Scan chains 0 to 14 on core_clk, chain 15 on hclk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
@@ -94,3 +98,13 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold has no meaning on an asynchronous crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# Collect the scan enable pins by clock
+set core_scan_enables [get_pins -of_objects [all_registers -clock core_clk] -filter "name == SE"]
+set fabric_scan_enables [get_pins -of_objects [all_registers -clock hclk] -filter "name == SE"]
+
+# The input delay of scan_en on each clock also reaches the SE pins of the other clock. These
+# paths carry no data between the domains and are bounded by one shift period, not the core period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to $fabric_scan_enables
+# The same bound applies from hclk to the core scan flops.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -to $core_scan_enables
