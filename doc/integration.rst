@@ -395,36 +395,30 @@ The block is not signed off. The views are written from the best routed database
 check that it misses stands in ``signoff/pending`` with its figure. The figures of the current
 release are in the README, section Sign-off status, and change with each run.
 
-* The routing is not clean. Detailed routing runs one pass only, because each pass takes the
-  best part of an hour on this design, and the violations that it leaves include shorts. They lie
-  mostly where the linear layer's logic and its hold buffers fill the rows. The DRC and LVS
-  checks fail on them, and a few M2 shapes of the database are missing from the GDS, so the GDS
-  is not fit for tape-out.
-* Timing is not met on the routed layout. Setup misses at SS and TT and hold at FF, in both
-  modes, because the gated clock groups of the linear layer arrive late on the spread placement
-  and the hold repair that mends them costs setup. The Liberty views and the SPEF describe this
-  layout, so your own timing of the block will show the same misses.
-* No repair runs after detailed routing while routing violations remain. Some pins are over the
-  slew limit at every corner and one net over its capacitance limit, and the clock skew at the
-  port registers of ``core_clk`` and the clock slew at TT exceed their limits.
-* The static IR drop is over the 3% limit on both rails, the worst at the defaults SRAM in the
-  north row.
-* The check that matches the final netlist's registers to the RTL fails, because synthesis
-  merges and widens some register arrays and the names of cloned registers are not read as
-  copies. The equivalence of the final and the synthesized netlist passes, and the testbench
-  passes on both.
+* The routing is not clean. The last routed layout had one detailed-routing pass, and the
+  violations that it left include shorts. The DRC and LVS checks fail on them, and a few M2 shapes
+  of the database are missing from the GDS, so the GDS is not fit for tape-out. The current flow
+  overflows global routing at the channels between the stack SRAMs.
+* Timing is not met. The Liberty views and the SPEF describe the last routed layout, so your own
+  timing of the block will show the same misses at SS, TT and FF.
+* No repair has yet run on extracted routed wires. Some pins are over the slew limit at every
+  corner and one net is over its capacitance limit, and the clock skew at the port registers of
+  ``core_clk`` and the clock slew at TT exceed their limits.
+* The static IR drop of the last routed layout is over the 3% limit on both rails. The current
+  grid gave 1.55% and 1.56% on that layout, but no routed layout has it yet.
+* The check that matches the final netlist's registers to the RTL failed on the last routed
+  layout. The current synthesis keeps the register names, and the check passes on its netlist
+  after the clock tree.
 * The logic-depth changes in the frozen RTL rest on simulation. No equivalence proof between
   the RTL before and after them was run.
 * The SRAM views are typical only and their layouts are absent (section `SRAM macros`_).
 * The kit has no antenna rules, so no antenna check is made, and no LVS deck, so the LVS check
   traces metal to cell pins instead of comparing devices.
-* ``make signoff`` has run from a clean checkout but not from an empty build folder. The last full
-  run reused the databases from synthesis through scan stitching of a run with the same sources.
+* ``make signoff`` has not run to its end from an empty build folder.
 * The block has about twice the planned cell count, the linear layer being the largest unit. Two
   lanes are the fewest that meet the throughput.
-* The lane stage balance is met on the routed layout, but the estimate without placement is over
-  the limit, so the margin rests on placement and repair.
-* Three mutants survive the testbench. Two change only behaviour that the specification leaves
-  free, and the third looks equivalent, but its proof did not finish.
+* The lane stage balance, judged for each lane, is missed on the last routed layout.
+* One mutant survives the testbench. It keeps a forward flag out of the core reset, and a proof
+  shows that it changes no output under resets of the specified minimum length.
 * The four-state reset simulation runs on a flat Verilog copy elaborated by Yosys, because Icarus
   cannot read some of the RTL's SystemVerilog forms.

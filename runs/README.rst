@@ -25,10 +25,16 @@ Rows without a record decided nothing new.
    10   logic depth (frozen)   cts+repair    6.4       0           11.1      n/a       n/a    12,461 um2  10-first-routed-layout.rst
    10b  logic depth (frozen)   global route  -347.5    -83,268     3.9       41        n/a    n/a         10-first-routed-layout.rst
    10c  logic depth (frozen)   final         -327.5    -76,007     -12.1     n/a       36963  n/a         10-first-routed-layout.rst
+   11   logic depth (frozen)   place+repair  -3.9      -8          9.7       n/a       n/a    n/a         11-clock-gate-cloning.rst
+   11b  logic depth (frozen)   cts+repair    -25.9     -552        -0.4      n/a       n/a    12,656 um2  11-clock-gate-cloning.rst
+   11c  logic depth (frozen)   global route  -226.8    -186,704    -17.9     69        n/a    n/a         11-clock-gate-cloning.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
 
-Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 10
+Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
 carry the frozen RTL, and run 10 is the first to reach GDS, after one detailed-routing pass.
+Run 11 starts from an empty build folder with cloned clock gates, the register names kept
+through synthesis and the new power grid, and stops at global routing; its global-route row is
+before that stage's repairs.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

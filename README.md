@@ -15,75 +15,85 @@ table is doc/design_review.rst and the integration notes are doc/integration.rst
 
 ## Targets and results
 
-The RTL at this commit is frozen (section RTL freeze). Run 10 took it through the whole flow to
-GDS with `make signoff`, and the full `signoff run` judged the result: the layout is routed but
-not clean, and timing is not met (section Sign-off status). Runs 04 to 07 are on the RTL before
-the freeze (commit 8825864). Timing is func mode at SS with 5% OCV and 27 ps setup uncertainty;
-runs before the clock tree use ideal clocks, and run 10's final figures use extracted parasitics.
+The RTL at this commit is frozen (section RTL freeze). Run 10 (commit e2250a4) is the last run
+that went through the whole flow to GDS and a full `signoff run`: its layout is routed but not
+clean, and timing is not met. Run 11 is the current flow, started from an empty build folder on a
+fresh clone and brought forward to each flow commit from a185e19 to fb59547, so that the stages
+whose sources changed ran again. It has reached global routing, where it stopped because setup
+collapsed under the router's congestion detours (section Sign-off status), so it has no sign-off
+figures yet. Timing is func mode at SS with 5% OCV and 27 ps setup uncertainty; runs before the
+clock tree use ideal clocks, and run 10's final figures use extracted parasitics.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps, WNS >= 0 | -327.5 ps on the routed layout (910 endpoints, TNS -76.0 ns; TT -9.9 ps, FF 140.2 ps); 6.4 ps after the clock tree and its repair; -74.0 ps at global route after setup repair and -347.5 ps after hold repair | run 10 |
-| hold at FF | WNS >= 0 | -12.1 ps on the routed layout (20 endpoints; SS 17.2 ps); 11.1 ps after the clock-tree repair | run 10 |
-| placed timing (trial netlist) | within 45 ps of the period | 19.7 ps (met) | run 10 |
-| throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check, run 10 |
+| core clock, setup at SS | 909 ps, WNS >= 0 | -327.5 ps on the routed layout (TNS -76.0 ns; TT -9.9 ps) | run 10 |
+| | | -25.9 ps after the clock tree and its repair; -226.8 ps at global route (TNS -186.7 ns) | run 11 |
+| hold at FF | WNS >= 0 | -12.1 ps on the routed layout | run 10 |
+| | | -0.4 ps after the clock-tree repair with 113 hold buffers (SS 24.9 ps); -17.9 ps at global route | run 11 |
+| placed timing | within 45 ps of the period | 14.7 ps after placement repair, -3.9 ps after the lane's power recovery | run 11 |
+| throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check on this RTL |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
-| lane stage balance | worst setup slacks within 100 ps | 60.5 ps on the routed layout | scripts/lane_stage_slack.tcl, run 10 |
-| fanout after cloning | at most 32 sinks | 32 | scripts/check_fanout.tcl, run 10 |
+| lane stage balance, each lane | worst setup slacks within 100 ps | 108.7 and 125.1 ps on the routed layout (missed) | scripts/lane_stage_slack.tcl, run 10 |
+| | | 57.0 and 112.7 ps after placement, 42.6 and 82.8 ps after the clock-tree repair (ideal clocks) | run 11 |
+| fanout after cloning | at most 32 sinks, stall path included | 32 | scripts/check_fanout.tcl, run 11 placement |
 | SLVT share | at most 28% of cells | 7.4% on the routed layout | scripts/slvt_share.tcl, run 10 |
 | outline | rectangle 1.6:1 at 53% starting utilization | core 257.472 x 160.920 um, die 259.632 x 163.080 um, fixed at RTL freeze | run 08 |
-| size | about 52,000 placed cells (ceiling 104,000) | 79,644 synthesized, 83,440 placed, 100,085 on the routed layout (14,700 of them hold buffers) | run 10 |
-| pins | ingress west, egress east, clocks, resets, AHB north | as placed, checked by scripts/check_floorplan.tcl on the routed layout | run 10 |
+| size | about 52,000 placed cells (ceiling 104,000) | 79,697 synthesized, 84,236 placed, 94,076 after the clock tree and its repair | run 11 |
+| pins | ingress west, egress east, clocks, resets, AHB north | as placed, checked by scripts/check_floorplan.tcl | run 11 placement |
 | signal layers | M1 to M7 | routed on M2 to M7, nothing above M7; 36,963 router violations after the first detailed-routing pass | run 10 |
 | static IR drop | 3% per rail, 3 mW per macro | 3.96% on VDD and 3.52% on VSS (missed) | signoff ir check, run 10 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | signoff mutants check, run 10 |
+| | | 1.55% and 1.56% with the current grid on run 10's layout, grid rebuilt alone | signoff ir check, grid trial |
+| clock skew, core_clk at SS | at most 50 ps (project target) | 216.6 ps on the routed layout | run 10 |
+| | | 62.2 ps after the clock-tree repair, 65.4 ps on a trial global route | run 11 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is proved equivalent (tests/mutants) | signoff mutants check, this commit |
 | coverage | 90% of lines and branches | 99.8% and 98.7% | signoff coverage check, run 10 |
 
-The block is not signed off. Every known miss stands in signoff/pending with its figure.
+The block is not signed off. Every known miss of the last sign-off run stands in signoff/pending
+with its figure.
 
 ## Sign-off status
 
-Run 10 is the first full pass: `make signoff` on a clean checkout took the frozen RTL through
-global routing, one detailed-routing pass, fill, GDS and the hand-off views, ran the whole
-`signoff run signoff/smu.toml` in both modes, and then the project's own checks. The synthesis,
-floorplan and scan-stitch databases came from the build folder of run 09, whose sources had the
-same content, so that run restarted at global placement. The verdict is SIGNOFF FAIL.
+Run 10 is the last full pass. `make signoff` took the frozen RTL through global routing, one
+detailed-routing pass, fill, GDS and the hand-off views, ran the whole `signoff run
+signoff/smu.toml` in both modes, and then the project's own checks. Its synthesis, floorplan and
+scan-stitch databases came from the build folder of run 09, whose sources had the same content.
+A second full run with `--record` wrote runs/signoff.csv and ended SIGNOFF OPEN: 20 checks
+passed and eight were open (rtl, slack, electrical, clocks, ir, routing, drc and lvs), each in
+signoff/pending with run 10's figure. runs/10-first-routed-layout.rst gives their causes.
 
-These checks pass: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure,
-crossings, placement, macros, grid, power (85.2 mW on the workload), parasitics, corners, sdc,
-constrained, exceptions and goals. The kit has no antenna rules. These miss and are listed in
-signoff/pending with their figures: rtl, slack, electrical, clocks, ir, routing, drc and lvs.
-The last three follow from the routing violations that a single detailed-routing pass leaves
-(36,963 in the router's count), and run 10's record gives their causes
-(runs/10-first-routed-layout.rst). With the pending list renewed, a second full run with
-`--record` wrote runs/signoff.csv and ended SIGNOFF OPEN: 20 checks passed and the eight listed
-ones are open.
+Run 11 (runs/11-clock-gate-cloning.rst) fixed the causes that run 10 found before routing, and
+judged each fix at the stage that shows it:
 
-Timing misses setup by 327.5 ps at SS on the routed layout. The placement was spread to a
-density of 0.50 because run 09's centre band was saturated, and on the spread placement the
-clock nets of the linear layer's gated groups span most of the die. Those groups' clocks arrive
-late after routing (core_clk skew 216.6 ps at SS), the hold misses that this causes were mended
-at global route, and the hold buffers cost 273 ps of setup. On run 09's denser placement the
-same global route gave -39.1 ps of setup and -13.4 ps of hold at FF before any repair, so the
-next pass goes back to that placement with the routing options of run 10, or keeps the gated
-groups together.
+- Clock tree: each clock gate is cloned by sink cluster and placed at its cluster, gates whose
+  registers clock early are delayed against the ungated registers, and each SRAM clock pin has
+  a buffer of its own. core_clk skew after the tree fell from 119.9 to 62.2 ps, and to 49.1 ps on
+  run 10's placement.
+- Hold: the scan chains are reordered by clock leaf after the tree, and hold is repaired after
+  the tree only. The hold repair placed 113 buffers, against 13,084 in run 10.
+- rtl: synthesis keeps the flip-flops under their RTL names and the register copies are named
+  `<register>$clone<n>`. The rtl check passed on run 11's netlist after the clock tree.
+- ir: the grid has an M8 strap of each rail on every bump row and dense M7 over the SRAMs. The
+  ir check gave 1.55% and 1.56% on run 10's layout with only its grid rebuilt.
 
-The rtl check fails because synthesis's memory pass merges and widens the RTL's register arrays
-and because the cloned registers' names are not read as copies. Mapping those arrays to
-flip-flops ahead of that pass and renaming the copies made the check pass on a trial placed
-netlist, but that change reruns the whole flow and is not in run 10. The equivalence of the
-final and the synthesized netlist passes, and the bench passes on both.
+Global routing then left 69 overflowed edges, most near the mouths of the 15 um channels between
+the stack SRAMs (x 80 to 110 um, y 30 to 50 um and y 110 to 120 um), where the pins of both SRAMs
+of a row face the same channel. Its 30 congestion iterations detoured nets around them, and setup
+fell to -226.8 ps at SS (TNS -186.7 ns). A trial with 5 congestion iterations on the same database
+gave -98.7 ps (TNS -24.9 ns). Detailed routing was not started, since the setup miss belongs to
+the placement and its congestion. The floorplan's channels and macro orientation are the next fix.
 
 ## RTL freeze
 
-The RTL is frozen at this commit. Its synthesis (79,652 cells, 9,832 um2 of cells and 12,146 um2
-of macros) at 53% starting utilization gives the outline, which is now fixed:
+The RTL is frozen at this commit. Its synthesis at freeze (79,652 cells, 9,832 um2 of cells and
+12,146 um2 of macros) at 53% starting utilization gave the outline, which is now fixed:
 
 | outline | width | height | area |
 |---|---|---|---|
 | core | 257.472 um | 160.920 um | 41,432 um2 |
 | die | 259.632 um | 163.080 um | 42,341 um2 |
 
+The floorplan stage takes the outline as given. Synthesis now keeps the flip-flops under their
+RTL names (79,697 cells, 9,852 um2 of cells), which does not change the RTL.
 The core is inset by 1.08 um on every side. signoff/smu.toml holds these figures as goals, so a
 layout with another outline fails sign-off. From here on an RTL change needs a reason from a
 report, a review or a failing test.
@@ -92,36 +102,52 @@ report, a review or a failing test.
 
 Closed: the reference model (cross-checked with p3-koala-bear 0.8.0 on 4,096 permutations), the
 frozen RTL with two lanes, the self-checking testbench with nine runs, the unit tests, mutants
-and coverage, the constraints for both modes, the crossings and structure checks, the flow
-through placement with register cloning, scan stitching (16 chains) and setup met after
-placement repair, and a first pass of the whole flow to GDS and sign-off (run 10).
+(the one survivor proved equivalent) and coverage, the constraints for both modes with scan_en
+timed in shift, the crossings and structure checks, the flow through placement with register
+cloning (stall path included) and scan stitching (16 chains), the clock tree with cloned clock
+gates, the hand-off reports and views (section Hand-off), and a first pass of the whole flow to
+GDS and sign-off (run 10).
 
 Open:
-- Detailed routing runs one pass only and leaves 36,963 violations, since each pass takes 35 to
-  50 minutes on this design. Most lie near x 78 to 104 um, y 54 to 81 um, where the linear
-  layer's logic and 635 hold buffers fill the rows and global routing overflowed (run 10).
-- Setup misses by 327.5 ps and hold by 12.1 ps at FF on the routed layout, because the gated
-  clock groups of the linear layer arrive late on the spread placement (see Sign-off status).
-- Static IR drop is 3.96% on VDD and 3.52% on VSS against 3%, the worst at the defaults SRAM in
-  the north row (run 10).
-- The ECO stage after routing is left out while routing violations remain, so no repair acts on
-  the extracted parasitics (143 pins over the slew limit at SS).
-- `make signoff` has run from a clean checkout but not from an empty build folder: run 10 reused
-  the synthesis through scan-stitch databases of run 09, whose sources had the same content.
-- The rtl check of `signoff run` fails on register matching (see Sign-off status).
+- Global routing overflows at the mouths of the channels between the stack SRAMs, and its
+  detours cost setup (run 11: -226.8 ps at SS). The stack SRAMs of each row face their pins into
+  the same 15 um channel. Detailed routing has run one pass only, in run 10 (36,963 violations).
+- Setup is not met after the clock-tree repair (-25.9 ps at SS, run 11): the worst paths run from
+  `u_linear_layer.partial_held` to the context values, and from `s_axis_tuser` to the 17 copies
+  of `u_ingress.tready_q`.
+- Hold at FF is -0.4 ps after the clock-tree repair (run 11), and the remaining hold misses are
+  left to the ECO stage on the extracted routed wires, which no run has reached yet.
+- core_clk skew after the tree is 62.2 ps against the 50 ps aimed at (run 11).
+- The IR fix is in the grid but has been judged only on run 10's layout with its grid rebuilt.
+- The ECO stage after routing has never made a change on a routed layout.
+- `make signoff` has not run to its end from an empty build folder; run 11 started from one and
+  stopped at global routing.
+- Lane 1 is placed in two parts, north-west and north-east, and its stage spread after placement
+  is 112.7 ps (run 11). Run 10's routed layout missed the spread in both lanes (108.7 and 125.1 ps,
+  judged per lane).
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
   bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
-- The design is 100,085 cells on the routed layout against a plan of about 52,000. Two lanes are the fewest that
-  meet the throughput (one lane gives 180 cycles per compression in tests/perm), so LANES stays at
-  2. The linear layer is the largest unit.
-- The lane stage balance is met on the routed layout (60.5 ps, run 10), but the lane's own
-  estimate without placement gives 151.3 ps, so the margin rests on placement and repair.
-- Three mutants survive the testbench. Two change only behaviour that the specification leaves
-  free (a leaf starting one cycle late after a push, and a forward flag set for one cycle at the
-  first reset edge); the third (a lane-done flag of lane 1) looks equivalent but its proof did not
-  finish.
+- The design is 94,076 cells after the clock-tree repair against a plan of about 52,000. Two lanes
+  are the fewest that meet the throughput (one lane gives 180 cycles per compression in
+  tests/perm), so LANES stays at 2. The linear layer is the largest unit.
 - The four-state reset simulation runs on a flat Verilog copy elaborated by Yosys, because Icarus
   cannot read some of the RTL's SystemVerilog forms.
+- The SRAM timing rests on typical-only views with a 10% derate.
+
+## Hand-off
+
+`make signoff` writes the views to build/views: smu_top.gds, the LEF abstract smu_top.lef, the
+final netlist without and with supply pins (smu_top.v, smu_top_power.v), Liberty timing models at
+SS, TT and FF (smu_top_ss.lib, smu_top_tt.lib, smu_top_ff.lib, each written in a session of its
+own from constraints without set_driving_cell), SPEF for each corner (one extraction, as the kit
+has one set of rules), the constraints of both modes (smu_top_func.sdc, smu_top_shift.sdc) and
+manifest.sha1 with the checksum of each. It also writes two reports under build/flow/reports:
+stage_slack.txt, the worst setup path into each of the ten stages of each lane after placement and
+on the final layout with each lane's spread against 100 ps (scripts/stage_slack_report.sh), and
+cloning.txt, every cloned register with its copies, sinks and slack before and after cloning, then
+the largest fanout in the lanes, the linear layer, the round sequencer and the stall path
+(scripts/cloning_report.sh). `make unit-picture DB=... PNG=...` draws a layout with the cells
+coloured by unit (runs/11-units.png, after the clock-tree repair of run 11).
 
 ## Required tools
 
@@ -138,16 +164,19 @@ cargo with access to crates.io.
 This is what `.ci/run` calls after installing its packages. It runs the model's tests, the
 cross-check against the pinned Plonky3 crates, the schedule model, the unit tests of the lane,
 permutation engine, stack sequencer, configuration block and ingress dispatcher, `signoff run
-signoff/smu.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), the floorplan and scan check, and `signoff run --early` on the placed database. The last
+signoff/smu.toml --only lock,design,bench,mutants,coverage`, the equivalence proof of the
+surviving mutant (tests/mutants), the flow through placement (which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
+floorplan, scan and fanout checks, and `signoff run --early` on the placed database. The last
 line counts the steps that passed and failed.
 
 `make signoff` rebuilds every result from a clean checkout through GDS and the hand-off views,
-runs the whole `signoff run signoff/smu.toml`, and then the project's own checks on the final
-layout. It takes hours and runs outside CI (run 10: 3 hours 11 minutes of flow from global routing
-on, and 42 minutes of sign-off). `make own-checks DB=build/flow/3_4_place.odb` runs the own
-checks on an earlier database.
+runs the whole `signoff run signoff/smu.toml`, then the project's own checks and the two hand-off
+reports on the final layout. It takes hours and runs outside CI (run 10: 3 hours 11 minutes of
+flow from global routing on, and 42 minutes of sign-off; run 11: about 41 minutes of stage time
+from synthesis to the clock-tree repair, and 31 minutes of global routing). The flow runs on
+THREADS=8. `make own-checks DB=build/flow/3_4_place.odb` runs the own checks on an earlier
+database.
 
 The design is flat, so timing across a hierarchy of hardened blocks does not apply. Timing through
 the SRAM macros rests on their typical-only Liberty views with a 10% derate, so those figures are
