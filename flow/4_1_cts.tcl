@@ -88,6 +88,14 @@ foreach gate $gates {
 close $gate_report
 puts "cts: [llength $gates] clock gates, $copies copies placed at their sink clusters"
 detailed_placement
+
+# Buffer the enable nets, which now reach every copy of their gate. repair_design passes over
+# nets under case analysis, so the scan controls are freed for it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
 estimate_parasitics -placement
 report_slack
 
