@@ -508,11 +508,11 @@ given the core one more row, so the starting utilization is now 53.1%.
 
    north: core_clk, core_rst_n between ST1 and DF, hclk, AHB, cfg_irq east of DF     y=162
    +-------------------------------------------------------------------------------+
-   |    |    |    | ST0 >| ch |< ST1 | ch |< DF  |                                 |
+   |    |    |    | ST0 >| ch | ST1 >| ch | DF  >|                                 |
    |    |    |    |      |    |      |    |      |                                 |
    |IN0>|disp|<IN1    lane 0    state, linear layer,                  formatter |<EG|
    |    |    |    |             round sequencer                                  |   |
-   |    |    |    | ST2 >| ch |< ST3 |   lane 1, round constants                 |
+   |    |    |    | ST2 >| ch | ST3 >|   lane 1, round constants                 |
    +-------------------------------------------------------------------------------+
    south: scan                                                                   y=0
 
@@ -525,10 +525,10 @@ Macro  Orient  x (um)    y (um)    Placement
 IN0    MY      0         38.88     flush west, centred, pins facing the dispatcher
 IN1    R0      31.86     38.88     after a 15.1 um dispatcher channel
 ST0    MY      52.00     113.40    north row, at the north edge
-ST1    R0      100.39    113.40    15.1 um channel after ST0, pins facing it
-DF     R0      148.77    113.40    15.1 um channel after ST1
+ST1    MY      100.39    113.40    15.1 um channel after ST0, pins facing east
+DF     MY      148.77    113.40    15.1 um channel after ST1, pins facing east
 ST2    MY      52.00     1.08      south row, at the south edge
-ST3    R0      100.39    1.08      15.1 um channel after ST2, pins facing it
+ST3    MY      100.39    1.08      15.1 um channel after ST2, pins facing east
 EG     R0      224.21    55.08     flush east, centred, pins facing the formatter
 =====  ======  ========  ========  ===============================================
 

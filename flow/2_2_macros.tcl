@@ -46,16 +46,18 @@ set middle_y [snap_y [expr {($core_height - $height(IN0)) / 2}] 0]
 set position(IN0) [list 0 $middle_y MY]
 set position(IN1) [list [snap_x [expr {$width(IN0) + $channel_width}]] $middle_y R0]
 
-# North row flush north, pin faces across the channels
+# North row flush north. Every stack SRAM faces its pins east, so that each channel carries the
+# pins of one SRAM and ST1 and DF face the logic beyond them. Facing pairs overflowed the
+# channel mouths at global route.
 set row_start 52.0
 set north_y [snap_y [expr {$core_height - $height(ST0)}] 0]
 set position(ST0) [list [snap_x $row_start] $north_y MY]
-set position(ST1) [list [snap_x [expr {[lindex $position(ST0) 0] + $width(ST0) + $channel_width}]] $north_y R0]
-set position(DF) [list [snap_x [expr {[lindex $position(ST1) 0] + $width(ST1) + $channel_width}]] $north_y R0]
+set position(ST1) [list [snap_x [expr {[lindex $position(ST0) 0] + $width(ST0) + $channel_width}]] $north_y MY]
+set position(DF) [list [snap_x [expr {[lindex $position(ST1) 0] + $width(ST1) + $channel_width}]] $north_y MY]
 
 # South row flush south
 set position(ST2) [list [snap_x $row_start] 0 MY]
-set position(ST3) [list [snap_x [expr {[lindex $position(ST2) 0] + $width(ST2) + $channel_width}]] 0 R0]
+set position(ST3) [list [snap_x [expr {[lindex $position(ST2) 0] + $width(ST2) + $channel_width}]] 0 MY]
 
 # Egress buffer flush east, pins facing the formatter
 set position(EG) [list [snap_x [expr {$core_width - $width(EG)}] 0] \

@@ -64,8 +64,8 @@ foreach {label name master} $sram_instances {
 }
 if {$orient(IN0) ne "MY" || [$box(IN0) xMin] != [$core xMin]} { fail "IN0 is not in MY flush west" }
 if {$orient(EG) ne "R0" || [$core xMax] - [$box(EG) xMax] > [ord::microns_to_dbu 0.054]} { fail "EG is not in R0 flush east" }
-foreach label {ST0 ST2} { if {$orient($label) ne "MY"} { fail "$label is not in MY" } }
-foreach label {IN1 ST1 ST3 DF} { if {$orient($label) ne "R0"} { fail "$label is not in R0" } }
+foreach label {ST0 ST1 ST2 ST3 DF} { if {$orient($label) ne "MY"} { fail "$label is not in MY" } }
+if {$orient(IN1) ne "R0"} { fail "IN1 is not in R0" }
 
 # Keep-outs: no cell within the halo of a macro
 puts "check: halos"
