@@ -177,6 +177,16 @@ parasitics (``find_timing_paths``, one path per endpoint):
    min ff      2.8  u_linear_layer.gen_digest[4].digest[17]$_DFF_P_/QN -> u_egress.u_egress_ram.u_macro/wd_in[145]
 
 
+Missing M2 shapes of run 10
+---------------------------
+
+Five of the 29 M2 shapes that run 10's GDS lacks were traced in its final database with the wire
+decoder (nets ``_008454_``, ``_011194_``, ``net11639``, ``net11646`` and ``net11711``). Each is an
+M2 stub of 3 nm beside a cell pin, such as ``( 159600 2583 )`` to ``( 159597 2583 0 )``, whose end
+point carries an explicit extension of 0, left by the router's first pass next to a longer
+segment on the same track. Whether the DEF writer, KLayout's DEF reader or the GDS merge drops
+them was not established, and the routed layouts since have not had a converged detailed route.
+
 What is open
 ------------
 

@@ -7,9 +7,9 @@ Rows without a record decided nothing new.
 
 .. table::
 
-   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
+   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
    run  RTL                    stage         WNS       TNS         hold WNS  overflow  DRC    cell area   record
-   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
+   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
    01   full-width matrix      place         -394.8    -812,372    19.6      n/a       n/a    14,126 um2  01-first-placement.rst
    02   half-width matrix      place         -345.9    -468,161    19.8      n/a       n/a    11,639 um2  02-half-width-matrix.rst
    03a  registered selects     place+repair  -13.5     -1,068      n/a       n/a       n/a    n/a         03-registered-writeback.rst
@@ -28,13 +28,17 @@ Rows without a record decided nothing new.
    11   logic depth (frozen)   place+repair  -3.9      -8          9.7       n/a       n/a    n/a         11-clock-gate-cloning.rst
    11b  logic depth (frozen)   cts+repair    -25.9     -552        -0.4      n/a       n/a    12,656 um2  11-clock-gate-cloning.rst
    11c  logic depth (frozen)   global route  -226.8    -186,704    -17.9     69        n/a    n/a         11-clock-gate-cloning.rst
-   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  ===============================
+   12   logic depth (frozen)   place+repair  -10.0     -77         9.0       n/a       n/a    n/a         12-stack-sram-orientation.rst
+   12b  logic depth (frozen)   cts+repair    -25.1     -290        15.0      n/a       n/a    n/a         12-stack-sram-orientation.rst
+   12c  logic depth (frozen)   global route  -37.5     -2,972      6.7       0         n/a    n/a         12-stack-sram-orientation.rst
+   ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
 carry the frozen RTL, and run 10 is the first to reach GDS, after one detailed-routing pass.
 Run 11 starts from an empty build folder with cloned clock gates, the register names kept
-through synthesis and the new power grid, and stops at global routing; its global-route row is
-before that stage's repairs.
+through synthesis and the new power grid, and stops at global routing. Run 12 is run 11's flow
+with every stack SRAM facing east, which cleared the global-route overflow. Their global-route
+rows are before that stage's repairs.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

@@ -17,34 +17,42 @@ table is doc/design_review.rst and the integration notes are doc/integration.rst
 
 The RTL at this commit is frozen (section RTL freeze). Run 10 (commit e2250a4) is the last run
 that went through the whole flow to GDS and a full `signoff run`: its layout is routed but not
-clean, and timing is not met. Run 11 is the current flow, started from an empty build folder on a
-fresh clone and brought forward to each flow commit from a185e19 to fb59547, so that the stages
-whose sources changed ran again. It has reached global routing, where it stopped because setup
-collapsed under the router's congestion detours (section Sign-off status), so it has no sign-off
-figures yet. Timing is func mode at SS with 5% OCV and 27 ps setup uncertainty; runs before the
-clock tree use ideal clocks, and run 10's final figures use extracted parasitics.
+clean, and timing is not met. Run 11 carries this session's flow fixes. It started from an empty
+build folder on a fresh clone and brought forward to each flow commit from a185e19 to fb59547, so
+that the stages whose sources changed ran again. It stopped at global routing, where setup
+collapsed under the router's congestion detours at the stack SRAM channels. Run 12 is the same
+flow with every stack SRAM facing east: its global route has no overflow, and it stopped before
+detailed routing for lack of session time. Neither has sign-off figures yet (section Sign-off
+status). Timing is func mode at SS with 5% OCV and 27 ps setup uncertainty; runs before the clock
+tree use ideal clocks, and run 10's final figures use extracted parasitics.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | core clock, setup at SS | 909 ps, WNS >= 0 | -327.5 ps on the routed layout (TNS -76.0 ns; TT -9.9 ps) | run 10 |
 | | | -25.9 ps after the clock tree and its repair; -226.8 ps at global route (TNS -186.7 ns) | run 11 |
+| | | -25.1 ps after the clock tree and its repair; -37.5 ps at global route (TNS -3.0 ns) | run 12 |
 | hold at FF | WNS >= 0 | -12.1 ps on the routed layout | run 10 |
 | | | -0.4 ps after the clock-tree repair with 113 hold buffers (SS 24.9 ps); -17.9 ps at global route | run 11 |
+| | | 15.0 ps after the clock-tree repair with 4,240 hold buffers (SS 33.7 ps); 6.7 ps at global route | run 12 |
 | placed timing | within 45 ps of the period | 14.7 ps after placement repair, -3.9 ps after the lane's power recovery | run 11 |
 | throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check on this RTL |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
 | lane stage balance, each lane | worst setup slacks within 100 ps | 108.7 and 125.1 ps on the routed layout (missed) | scripts/lane_stage_slack.tcl, run 10 |
 | | | 57.0 and 112.7 ps after placement, 42.6 and 82.8 ps after the clock-tree repair (ideal clocks) | run 11 |
+| | | 96.4 and 104.7 ps after placement, 62.5 and 75.1 ps after the clock-tree repair (ideal clocks) | run 12 |
 | fanout after cloning | at most 32 sinks, stall path included | 32 | scripts/check_fanout.tcl, run 11 placement |
 | SLVT share | at most 28% of cells | 7.4% on the routed layout | scripts/slvt_share.tcl, run 10 |
 | outline | rectangle 1.6:1 at 53% starting utilization | core 257.472 x 160.920 um, die 259.632 x 163.080 um, fixed at RTL freeze | run 08 |
 | size | about 52,000 placed cells (ceiling 104,000) | 79,697 synthesized, 84,236 placed, 94,076 after the clock tree and its repair | run 11 |
+| | | 84,503 placed, 93,223 after the clock tree and its repair | run 12 |
 | pins | ingress west, egress east, clocks, resets, AHB north | as placed, checked by scripts/check_floorplan.tcl | run 11 placement |
 | signal layers | M1 to M7 | routed on M2 to M7, nothing above M7; 36,963 router violations after the first detailed-routing pass | run 10 |
+| | | global route on M2 to M7 with no overflowed edge (run 11: 69) | run 12 |
 | static IR drop | 3% per rail, 3 mW per macro | 3.96% on VDD and 3.52% on VSS (missed) | signoff ir check, run 10 |
 | | | 1.55% and 1.56% with the current grid on run 10's layout, grid rebuilt alone | signoff ir check, grid trial |
 | clock skew, core_clk at SS | at most 50 ps (project target) | 216.6 ps on the routed layout | run 10 |
 | | | 62.2 ps after the clock-tree repair, 65.4 ps on a trial global route | run 11 |
+| | | 46.0 ps after the clock-tree repair | run 12 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is proved equivalent (tests/mutants) | signoff mutants check, this commit |
 | coverage | 90% of lines and branches | 99.8% and 98.7% | signoff coverage check, run 10 |
 
@@ -66,8 +74,8 @@ judged each fix at the stage that shows it:
 
 - Clock tree: each clock gate is cloned by sink cluster and placed at its cluster, gates whose
   registers clock early are delayed against the ungated registers, and each SRAM clock pin has
-  a buffer of its own. core_clk skew after the tree fell from 119.9 to 62.2 ps, and to 49.1 ps on
-  run 10's placement.
+  a buffer of its own. core_clk skew after the tree fell from 119.9 to 62.2 ps, and to 46.0 ps in
+  run 12.
 - Hold: the scan chains are reordered by clock leaf after the tree, and hold is repaired after
   the tree only. The hold repair placed 113 buffers, against 13,084 in run 10.
 - rtl: synthesis keeps the flip-flops under their RTL names and the register copies are named
@@ -77,10 +85,15 @@ judged each fix at the stage that shows it:
 
 Global routing then left 69 overflowed edges, most near the mouths of the 15 um channels between
 the stack SRAMs (x 80 to 110 um, y 30 to 50 um and y 110 to 120 um), where the pins of both SRAMs
-of a row face the same channel. Its 30 congestion iterations detoured nets around them, and setup
+of a row faced the same channel. Its 30 congestion iterations rerouted nets around them, and setup
 fell to -226.8 ps at SS (TNS -186.7 ns). A trial with 5 congestion iterations on the same database
-gave -98.7 ps (TNS -24.9 ns). Detailed routing was not started, since the setup miss belongs to
-the placement and its congestion. The floorplan's channels and macro orientation are the next fix.
+gave -98.7 ps (TNS -24.9 ns) with 209 overflowed edges.
+
+Run 12 (runs/12-stack-sram-orientation.rst) turned ST1, ST3 and DF to MY, so that every stack SRAM
+faces its pins east and each channel carries the pins of one SRAM. Its global route ended with no
+overflow, setup at -37.5 ps (TNS -3.0 ns) and hold met at both corners, and core_clk skew after
+the tree was 46.0 ps. That orientation is now the floorplan. Detailed routing, the ECO stage and
+sign-off of this layout are the next run.
 
 ## RTL freeze
 
@@ -109,22 +122,22 @@ gates, the hand-off reports and views (section Hand-off), and a first pass of th
 GDS and sign-off (run 10).
 
 Open:
-- Global routing overflows at the mouths of the channels between the stack SRAMs, and its
-  detours cost setup (run 11: -226.8 ps at SS). The stack SRAMs of each row face their pins into
-  the same 15 um channel. Detailed routing has run one pass only, in run 10 (36,963 violations).
-- Setup is not met after the clock-tree repair (-25.9 ps at SS, run 11): the worst paths run from
-  `u_linear_layer.partial_held` to the context values, and from `s_axis_tuser` to the 17 copies
-  of `u_ingress.tready_q`.
-- Hold at FF is -0.4 ps after the clock-tree repair (run 11), and the remaining hold misses are
+- Detailed routing to convergence, the ECO stage and sign-off have not run on the current
+  floorplan. Run 12's global route has no overflow and setup at -37.5 ps at SS before that
+  stage's repairs. Detailed routing has run one pass only, in run 10 (36,963 violations).
+- Setup is not met after the clock-tree repair (-25.1 ps at SS in run 12, -25.9 ps in run 11):
+  in run 11 the worst paths ran from `u_linear_layer.partial_held` to the context values, and from
+  `s_axis_tuser` to the 17 copies of `u_ingress.tready_q`.
+- The hold repair after the tree placed 4,240 buffers in run 12 and 113 in run 11, where it
+  stopped with -0.4 ps left at FF; the difference was not traced. Hold misses after routing are
   left to the ECO stage on the extracted routed wires, which no run has reached yet.
-- core_clk skew after the tree is 62.2 ps against the 50 ps aimed at (run 11).
 - The IR fix is in the grid but has been judged only on run 10's layout with its grid rebuilt.
 - The ECO stage after routing has never made a change on a routed layout.
-- `make signoff` has not run to its end from an empty build folder; run 11 started from one and
-  stopped at global routing.
+- `make signoff` has not run to its end from an empty build folder; runs 11 and 12 started from
+  one and stopped at global routing.
 - Lane 1 is placed in two parts, north-west and north-east, and its stage spread after placement
-  is 112.7 ps (run 11). Run 10's routed layout missed the spread in both lanes (108.7 and 125.1 ps,
-  judged per lane).
+  is 104.7 ps in run 12 (112.7 ps in run 11). Run 10's routed layout missed the spread in both
+  lanes (108.7 and 125.1 ps, judged per lane).
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
   bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
 - The design is 94,076 cells after the clock-tree repair against a plan of about 52,000. Two lanes
@@ -147,7 +160,7 @@ on the final layout with each lane's spread against 100 ps (scripts/stage_slack_
 cloning.txt, every cloned register with its copies, sinks and slack before and after cloning, then
 the largest fanout in the lanes, the linear layer, the round sequencer and the stall path
 (scripts/cloning_report.sh). `make unit-picture DB=... PNG=...` draws a layout with the cells
-coloured by unit (runs/11-units.png, after the clock-tree repair of run 11).
+coloured by unit (runs/12-units.png, after the clock-tree repair of run 12).
 
 ## Required tools
 
