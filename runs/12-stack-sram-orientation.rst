@@ -7,8 +7,7 @@ the pins of one SRAM, and ST3 and DF face the logic to their east. Run 11's glob
 overflowed at the channel mouths, where both SRAMs of a row faced their pins, and its detours
 had taken setup to -226.8 ps. The run is commit fa8c0f5 with that change in its floorplan
 stage, on a fresh clone and an empty build folder, with ``make -C flow cts`` and ``route`` on
-eight threads. Detailed routing was stopped before it began, for lack of time in the session.
-The change is commit 100f110.
+eight threads. Detailed routing was stopped before it began. The change is commit 100f110.
 
 Figures
 -------

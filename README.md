@@ -17,14 +17,14 @@ table is doc/design_review.rst and the integration notes are doc/integration.rst
 
 The RTL at this commit is frozen (section RTL freeze). Run 10 (commit e2250a4) is the last run
 that went through the whole flow to GDS and a full `signoff run`: its layout is routed but not
-clean, and timing is not met. Run 11 carries this session's flow fixes. It started from an empty
-build folder on a fresh clone and brought forward to each flow commit from a185e19 to fb59547, so
-that the stages whose sources changed ran again. It stopped at global routing, where setup
-collapsed under the router's congestion detours at the stack SRAM channels. Run 12 is the same
-flow with every stack SRAM facing east: its global route has no overflow, and it stopped before
-detailed routing for lack of session time. Neither has sign-off figures yet (section Sign-off
-status). Timing is func mode at SS with 5% OCV and 27 ps setup uncertainty; runs before the clock
-tree use ideal clocks, and run 10's final figures use extracted parasitics.
+clean, and timing is not met. Run 11 carries the flow fixes made since run 10. It started from an
+empty build folder on a fresh clone and brought forward to each flow commit from a185e19 to
+fb59547, so that the stages whose sources changed ran again. It stopped at global routing, where
+setup collapsed under the router's congestion detours at the stack SRAM channels. Run 12 is the
+same flow with every stack SRAM facing east: its global route has no overflow, and it stopped
+before detailed routing. Neither has sign-off figures yet (section Sign-off status). Timing is
+func mode at SS with 5% OCV and 27 ps setup uncertainty; runs before the clock tree use ideal
+clocks, and run 10's final figures use extracted parasitics.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
