@@ -239,10 +239,10 @@ Name  Instance                                Macro            Role             
 IN0   ``u_ingress.u_ingress_ram_lo.u_macro``  fakeram_256x128  ingress buffer      MY      (1.08, 38.88)
 IN1   ``u_ingress.u_ingress_ram_hi.u_macro``  fakeram_256x128  ingress buffer      R0      (32.94, 38.88)
 ST0   ``u_stack.u_stack_ram0.u_macro``        fakeram7_64x256  stack of context 0  MY      (53.08, 114.48)
-ST1   ``u_stack.u_stack_ram1.u_macro``        fakeram7_64x256  stack of context 1  R0      (101.47, 114.48)
+ST1   ``u_stack.u_stack_ram1.u_macro``        fakeram7_64x256  stack of context 1  MY      (101.47, 114.48)
 ST2   ``u_stack.u_stack_ram2.u_macro``        fakeram7_64x256  stack of context 2  MY      (53.08, 2.16)
-ST3   ``u_stack.u_stack_ram3.u_macro``        fakeram7_64x256  stack of context 3  R0      (101.47, 2.16)
-DF    ``u_stack.u_defaults_ram.u_macro``      fakeram7_64x256  defaults table      R0      (149.85, 114.48)
+ST3   ``u_stack.u_stack_ram3.u_macro``        fakeram7_64x256  stack of context 3  MY      (101.47, 2.16)
+DF    ``u_stack.u_defaults_ram.u_macro``      fakeram7_64x256  defaults table      MY      (149.85, 114.48)
 EG    ``u_egress.u_egress_ram.u_macro``       fakeram7_64x256  egress buffer       R0      (225.29, 56.16)
 ====  ======================================  ===============  ==================  ======  ================
 
