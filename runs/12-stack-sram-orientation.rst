@@ -35,7 +35,9 @@ Figures
    ======================================  ===============  ===============
 
 Global routing took 26 minutes and its overflow reached zero after 21 of its 30 congestion
-iterations. Setup is within 40 ps of the period before the stage's repairs, and hold is met at
+iterations. The stage's repairs then took setup to -28.2 ps (TNS -0.35 ns) and, after the
+legalization and incremental reroute of the new cells, to -52.4 ps (TNS -2.3 ns), with hold at
+32.5 ps at SS and 4.4 ps at FF; the reroute of run 11 had cost 24.8 ps in the same way. Setup is within 40 ps of the period before the stage's repairs, and hold is met at
 both corners before any hold repair there. core_clk skew after the tree meets the 50 ps aimed at
 (ungated 35.2 ps, gated 37.7 ps, SRAM clock pins 16.2 ps).
 
@@ -53,7 +55,8 @@ What is open
 ------------
 
 - Detailed routing, the ECO stage, fill, GDS and sign-off were not run on this layout.
-- Setup at global route is -37.5 ps before the stage's repairs, against the 30 ps within which
-  detailed routing is worth starting.
+- Setup at global route is -37.5 ps before the stage's repairs and -52.4 ps after them, against
+  the 30 ps within which detailed routing is worth starting. The incremental reroute after the
+  setup repair loses about 24 ps.
 - The enable-net buffering after the cloning is judged at the tree only; run 12 itself did not
   have it.
