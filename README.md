@@ -160,7 +160,9 @@ on the final layout with each lane's spread against 100 ps (scripts/stage_slack_
 cloning.txt, every cloned register with its copies, sinks and slack before and after cloning, then
 the largest fanout in the lanes, the linear layer, the round sequencer and the stall path
 (scripts/cloning_report.sh). `make unit-picture DB=... PNG=...` draws a layout with the cells
-coloured by unit (runs/12-units.png, after the clock-tree repair of run 12).
+coloured by unit (runs/12-units.png, after the clock-tree repair of run 12). The view and report
+scripts were tried on run 10's layout and on placed databases; no run of the current flow has
+reached them yet.
 
 ## Required tools
 
