@@ -7,6 +7,9 @@ export THREADS
 export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/smu.toml
+# Extra flags for the whole sign-off run: SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv,
+# SIGNOFF_ARGS=--release applies the release bars
+SIGNOFF_ARGS ?=
 PLACED_DB := build/flow/3_4_place.odb
 
 .PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test \
@@ -81,7 +84,7 @@ flow-final:
 	$(MAKE) -C flow final views THREADS=$(THREADS)
 
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full
 
 # Own checks and the flow's checks on one database, before routing too: make own-checks DB=build/flow/4_2_repair.odb
 OWN_CHECKS := scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions
