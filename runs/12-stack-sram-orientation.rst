@@ -51,10 +51,64 @@ two runs differ so much was not traced.
 Lane 1 is still placed in two parts (``12-units.png``), and its stage spread after placement is
 104.7 ps (lane 0 96.4 ps), 75.1 ps after the tree's repair with ideal clocks.
 
+Detailed routing
+----------------
+
+Detailed routing then ran on run 12's global route, from the same checkout with the ECO stage
+of commit 367f757 (the flow's other stages unchanged), on six threads so that a second run's
+placement fitted beside it. It converged in 88 minutes (stage time 94 minutes, peak 35 GB):
+
+.. table::
+
+   ==========  ======  ======  ======  ====  ====  ====  ====
+   iteration   0       1       2       3     4     5, 6  7
+   ==========  ======  ======  ======  ====  ====  ====  ====
+   violations  35,842  8,776   7,282   410   52    3     0
+   ==========  ======  ======  ======  ====  ====  ====  ====
+
+It left no routing violation and no antenna violation, with 967,567 um of wire. Extracted, the
+routed layout had setup at SS -84.4 ps (TNS -2.45 ns, 195 endpoints) and hold at 10.7 ps at SS
+and -1.1 ps at FF (one scan input), in func mode.
+
+Parasitic correlation (``scripts/parasitic_correlation.tcl``, on this layout and its extraction):
+on the 811 signal nets of the worst 100 setup paths, extracted wire capacitance was 1.337 times
+the placement estimate in all and 1.087 times at the median net. On the 134 nets of 5 fF or
+more, routing ran 8,748 um against an estimated 7,539 um (1.16 times) at 0.2076 fF/um against
+the estimate's 0.1733 fF/um (1.20 times), 1.39 times the estimated capacitance in all. The data
+delay of those paths was 1.065 times the estimate at the median (0.920 to 1.253). On run 10's
+first-pass route the long nets had run 1.68 times their estimated length.
+
+A trial of the stages from placement to global routing with the signal wire estimate scaled by
+those factors (placement stage -27.0 ps, tree repair -62.1 ps, against its own, more pessimistic
+estimate) was stopped at global routing to free memory for the ECO stage, so the change was not
+judged and is not in the flow.
+
+ECO stage
+---------
+
+The ECO stage swaps cells on the failing paths to a faster threshold voltage. The flavours
+share outline and pins, so no wire changes and the extraction stays valid: 183 cells took setup
+from -84.4 to -28.9 ps (TNS -0.52 ns). The stage's rerouting branch (slew, setup and hold repair
+with new and resized cells, then a detailed-routing pass on the changed nets) did not work on
+this layout:
+
+- The router rerouted every net that had guides, over its existing wires, and counted 2.9
+  million violations in its first pass at over 40 GB. Clearing the guides of the nets that keep
+  their wires brought a trial with slew and hold repair alone (60 nets) to 491 violations at the
+  same point.
+- After the setup repair as well, the first pass still counted 1.8 million violations, with 151
+  nets to route and the guides of the others cleared. The cause was not found.
+- repair_design after the Vt swaps stopped with RSZ-0074 (no tree from the global routes for
+  one net); ahead of them it ran.
+
+So the stage now keeps the swaps alone, and the rerouting branch runs only with ECO_REROUTE=1.
+After the swaps, 823 slew and load violations remain at SS and FF by the Liberty limits.
+
 What is open
 ------------
 
-- Detailed routing, the ECO stage, fill, GDS and sign-off were not run on this layout.
+- The ECO stage cannot yet add or resize cells on a routed layout (section ECO stage), so setup
+  (-28.9 ps), the one hold miss at FF and the slew and load violations stay.
 - Setup at global route is -37.5 ps before the stage's repairs and -52.4 ps after them, against
   the 30 ps within which detailed routing is worth starting. The incremental reroute after the
   setup repair loses about 24 ps.

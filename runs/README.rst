@@ -31,14 +31,21 @@ Rows without a record decided nothing new.
    12   logic depth (frozen)   place+repair  -10.0     -77         9.0       n/a       n/a    n/a         12-stack-sram-orientation.rst
    12b  logic depth (frozen)   cts+repair    -25.1     -290        15.0      n/a       n/a    n/a         12-stack-sram-orientation.rst
    12c  logic depth (frozen)   global route  -37.5     -2,972      6.7       0         n/a    n/a         12-stack-sram-orientation.rst
+   12d  logic depth (frozen)   detail route  -84.4     -2,447      -1.1      n/a       0      n/a         12-stack-sram-orientation.rst
+   12e  logic depth (frozen)   eco (Vt)      -28.9     -524        -1.1      n/a       0      n/a         12-stack-sram-orientation.rst
+   13   logic depth (frozen)   place+repair  -10.0     -77         9.0       n/a       n/a    n/a         13-current-flow-global-route.rst
+   13b  logic depth (frozen)   cts+repair    -23.6     -249        14.8      n/a       n/a    n/a         13-current-flow-global-route.rst
+   13c  logic depth (frozen)   global route  -36.9     -2,622      10.8      0         n/a    n/a         13-current-flow-global-route.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
 carry the frozen RTL, and run 10 is the first to reach GDS, after one detailed-routing pass.
 Run 11 starts from an empty build folder with cloned clock gates, the register names kept
 through synthesis and the new power grid, and stops at global routing. Run 12 is run 11's flow
-with every stack SRAM facing east, which cleared the global-route overflow. Their global-route
-rows are before that stage's repairs.
+with every stack SRAM facing east, which cleared the global-route overflow, and the first run
+whose detailed routing converged (row 12d, extracted) and whose ECO stage ran (row 12e, Vt swaps
+on the extracted routed wires). Run 13 is the flow at commit fd493c2 from an empty build folder,
+stopped at global routing. The global-route rows are before that stage's repairs.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.
