@@ -15,8 +15,42 @@ proc extract {name} {
   }
 }
 define_process_corner -ext_model_index 0 rc
-extract 6_1_eco_before
+if {[info exists ::env(ECO_STEP)]} {
+  foreach corner $corners { read_spef -corner $corner $build/6_1_eco_before.spef }
+} else {
+  extract 6_1_eco_before
+}
 report_slack
+
+# Threshold-voltage swaps for setup come first. The flavours of a cell share its outline and
+# pins, so a swap leaves the routed wires as they are. The resizer picks the swaps in a session
+# of its own (this script with ECO_STEP=vt_swaps), because its swaps dropped the detailed wires
+# of the swapped cells' nets (444 nets opened in run 12); they are then made here by
+# swapMaster, which keeps the wires.
+proc footprint {name} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $name {} base
+  return $base
+}
+set swap_list $build/reports/6_1_vt_swaps.txt
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "vt_swaps"} {
+  # The resizer's callbacks need the global router's state
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters $inst [$inst getMaster] }
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
+  set out [open $swap_list w]
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst]} continue
+    set was [[dict get $masters $inst] getName]
+    set now [[$inst getMaster] getName]
+    if {$was ne $now && [footprint $was] eq [footprint $now]} { puts $out "[$inst getName] $was $now" }
+  }
+  close $out
+  puts "eco: Vt swaps written to $swap_list"
+  exit
+}
 
 # Worst setup and hold slack over the loaded corners
 proc timing_met {} {
@@ -47,40 +81,37 @@ if {$violations > 1000} {
   exit
 }
 
-# The resizer's callbacks need the global router's state, so an incremental session is open
-# throughout.
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-# Threshold-voltage swaps for setup come first. The flavours of a cell share its outline and
-# pins, so a swap leaves the routed wires as they are; any other change that the resizer makes
-# in this step is undone.
-set masters {}
-foreach inst [$block getInsts] { dict set masters $inst [$inst getMaster] }
-repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
+# Threshold-voltage swaps, picked in their own session and made here
+file delete $swap_list
+set ::env(ECO_STEP) vt_swaps
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/6_1_eco.tcl \
+  << "" 2>@1} log]} { puts $log; error "eco: the Vt swap session failed" }
+unset ::env(ECO_STEP)
+if {![file exists $swap_list]} { puts $log; error "eco: the Vt swap session wrote no list" }
 set swapped 0
-set undone 0
-foreach inst [$block getInsts] {
-  if {![dict exists $masters $inst]} { error "eco: the Vt swap step added [$inst getName]" }
-  set was [dict get $masters $inst]
-  set now [$inst getMaster]
-  if {$was eq $now} continue
-  regexp {^(.*)_ASAP7_75t_(L|SL|R)$} [$was getName] -> was_base
-  regexp {^(.*)_ASAP7_75t_(L|SL|R)$} [$now getName] -> now_base
-  if {$was_base eq $now_base} {
-    incr swapped
-  } else {
-    $inst swapMaster $was
-    incr undone
-  }
+set list_file [open $swap_list]
+foreach line [split [read $list_file] \n] {
+  if {$line eq ""} continue
+  lassign [split $line " "] name was now
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $was} { error "eco: cannot swap $line" }
+  $inst swapMaster [[ord::get_db] findMaster $now]
+  incr swapped
 }
-puts "eco: $swapped cells swapped to a faster Vt, $undone other changes undone"
+close $list_file
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open_nets }
+}
+if {$open_nets > 0} { error "eco: $open_nets nets lost their wires" }
+puts "eco: $swapped cells swapped to a faster Vt, every routed net keeps its wires"
 report_slack
 
 # The rest needs new and resized cells and a routing pass. The router's ECO pass does not work
-# here yet: with the guides of every untouched net cleared, its first pass still counted 1.8
-# million violations on 151 rerouted nets after a setup repair (run 12), against 491 after a
-# slew and hold repair alone, and it took over 40 GB. So it runs only with ECO_REROUTE=1, and
+# here yet: with the guides of every untouched net cleared, its first pass counted 1.8 million
+# violations after a setup repair in run 12 (151 nets to route, and the 444 nets whose wires the
+# resizer's swaps had dropped), against 491 after a slew and hold repair alone, and it took over
+# 40 GB. So it runs only with ECO_REROUTE=1, and
 # the misses that the swaps leave go to sign-off. In that branch, repair_design after the swaps
 # also stopped with RSZ-0074 (no tree from the global routes for a net), and ran only ahead of them.
 if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
@@ -88,6 +119,8 @@ if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
   save_stage
   exit
 }
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -102,11 +135,6 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
 
-# A cell's outline and pins, the same in every Vt flavour
-proc footprint {name} {
-  regsub {_ASAP7_75t_(L|SL|R)$} $name {} base
-  return $base
-}
 
 # Hold the cells that did not change while the new and resized ones are legalized
 set locked {}

@@ -31,9 +31,11 @@ clocks, and run 10's final figures use extracted parasitics.
 | core clock, setup at SS | 909 ps, WNS >= 0 | -327.5 ps on the routed layout (TNS -76.0 ns; TT -9.9 ps) | run 10 |
 | | | -25.9 ps after the clock tree and its repair; -226.8 ps at global route (TNS -186.7 ns) | run 11 |
 | | | -25.1 ps after the clock tree and its repair; -37.5 ps at global route (TNS -3.0 ns) | run 12 |
+| | | -84.4 ps on the converged detailed route, extracted; -25.5 ps on the final layout after 183 Vt swaps (TNS -0.30 ns; 6_final stage report) | run 12 |
+| | | -23.6 ps after the clock tree and its repair; -28.5 ps after the global-route stage's repairs (TNS -0.87 ns) | run 13 |
 | hold at FF | WNS >= 0 | -12.1 ps on the routed layout | run 10 |
 | | | -0.4 ps after the clock-tree repair with 113 hold buffers (SS 24.9 ps); -17.9 ps at global route | run 11 |
-| | | 15.0 ps after the clock-tree repair with 4,240 hold buffers (SS 33.7 ps); 6.7 ps at global route | run 12 |
+| | | 15.0 ps after the clock-tree repair with 4,240 hold buffers (SS 33.7 ps); 6.7 ps at global route; -2.8 ps on the final layout (one scan input; SS 9.7 ps) | run 12 |
 | placed timing | within 45 ps of the period | 14.7 ps after placement repair, -3.9 ps after the lane's power recovery | run 11 |
 | throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check on this RTL |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
@@ -47,12 +49,12 @@ clocks, and run 10's final figures use extracted parasitics.
 | | | 84,503 placed, 93,223 after the clock tree and its repair | run 12 |
 | pins | ingress west, egress east, clocks, resets, AHB north | as placed, checked by scripts/check_floorplan.tcl | run 11 placement |
 | signal layers | M1 to M7 | routed on M2 to M7, nothing above M7; 36,963 router violations after the first detailed-routing pass | run 10 |
-| | | global route on M2 to M7 with no overflowed edge (run 11: 69) | run 12 |
+| | | global route on M2 to M7 with no overflowed edge (run 11: 69); detailed routing converged in seven iterations to no router violation | run 12 |
 | static IR drop | 3% per rail, 3 mW per macro | 3.96% on VDD and 3.52% on VSS (missed) | signoff ir check, run 10 |
 | | | 1.55% and 1.56% with the current grid on run 10's layout, grid rebuilt alone | signoff ir check, grid trial |
 | clock skew, core_clk at SS | at most 50 ps (project target) | 216.6 ps on the routed layout | run 10 |
 | | | 62.2 ps after the clock-tree repair, 65.4 ps on a trial global route | run 11 |
-| | | 46.0 ps after the clock-tree repair | run 12 |
+| | | 46.0 ps after the clock-tree repair; 65.6 ps on the final layout, extracted (gated registers 64.7 ps, ungated 27.6 ps; build/flow/reports/clock_final.txt) | run 12 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is proved equivalent (tests/mutants) | signoff mutants check, this commit |
 | coverage | 90% of lines and branches | 99.8% and 98.7% | signoff coverage check, run 10 |
 
