@@ -57,6 +57,12 @@ modes = ["func"]
 reason = "core_rst_n is asserted and released through the two flops of reset_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses reset_sync, so core_rst_n reaches the core registers directly; the shift constraints time it as an input on core_clk, and the tester holds it inactive through shift and capture"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_config.core_reset_flag", "u_config.fabric_reset_q"]
 reason = "each domain's reset state is passed to the other through a two-flop synchroniser"
