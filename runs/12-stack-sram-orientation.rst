@@ -104,6 +104,32 @@ this layout:
 So the stage now keeps the swaps alone, and the rerouting branch runs only with ECO_REROUTE=1.
 After the swaps, 823 slew and load violations remain at SS and FF by the Liberty limits.
 
+Sign-off
+--------
+
+The first ECO stage on this route made its swaps through the resizer, which dropped the detailed
+wires of the swapped cells' nets: the final layout had 444 multi-pin nets without wires, found
+by the lane stage check's annotation test, and its sign-off run was stopped. The stage now makes
+the swaps by swapMaster and fails on any routed net without wires (commit 901c23c). The layout
+from it (``make`` stages 6_1 and 6_final and the GDS, from a copy of this build folder, since the
+first sign-off run still held the original) went through the whole ``signoff run --record``, which ended SIGNOFF FAIL:
+
+- passed: lock, size, structure, bench, design, placement, coverage, grid, equiv, mutants,
+  parasitics, corners, rtl, gatesim, macros, power, ir, clocks, constrained, sdc, goals (rtl, ir
+  and clocks were reported as failed only because their old pending rows were still listed);
+- open: routing (the check's own rule check, which the router's report does not match: corner
+  spacing 9,374 on M3, 3,687 on M4, 1,267 on M2, and 14 other rule items);
+- open: slack (setup at SS -28.9 ps, 40 endpoints, TNS -0.52 ns; hold at FF -0.07 ps at scan_in[3]),
+  electrical (820 pins over 320 ps at SS, worst 6.8 ns at the clock gates' test-enable pins),
+  drc (14 M2 shapes missing from the GDS; V1.M2.EN.2 on 26,685 vias, M3.S.6 3,166, M2.S.6 519,
+  V1.S.3 21, M4.S.2 4, M2.S.2 2) and lvs (the 14 shapes; no short, no open);
+- failed: crossings in shift mode (core_rst_n into 908 registers through the test-mode bypass of
+  the reset synchroniser). With that crossing listed for shift mode, ``--only crossings`` passed.
+
+Own checks on that layout: lane stage spread 52.7 and 85.1 ps (met), SLVT 5.4%, floorplan,
+regions and cell count (93,472 cells) pass; fanout fails (86 and 48 sinks on two registers that
+drive the cloned clock gates' enables). core_clk skew at SS 66.2 ps, hclk 16.7 ps.
+
 What is open
 ------------
 

@@ -33,6 +33,7 @@ Rows without a record decided nothing new.
    12c  logic depth (frozen)   global route  -37.5     -2,972      6.7       0         n/a    n/a         12-stack-sram-orientation.rst
    12d  logic depth (frozen)   detail route  -84.4     -2,447      -1.1      n/a       0      n/a         12-stack-sram-orientation.rst
    12e  logic depth (frozen)   eco (Vt)      -28.9     -524        -1.1      n/a       0      n/a         12-stack-sram-orientation.rst
+   12f  logic depth (frozen)   final         -28.9     -524        -0.1      n/a       0      12,594 um2  12-stack-sram-orientation.rst
    13   logic depth (frozen)   place+repair  -10.0     -77         9.0       n/a       n/a    n/a         13-current-flow-global-route.rst
    13b  logic depth (frozen)   cts+repair    -23.6     -249        14.8      n/a       n/a    n/a         13-current-flow-global-route.rst
    13c  logic depth (frozen)   global route  -36.9     -2,622      10.8      0         n/a    n/a         13-current-flow-global-route.rst
