@@ -89,6 +89,14 @@ close $gate_report
 puts "cts: [llength $gates] clock gates, $copies copies placed at their sink clusters"
 detailed_placement
 
+# The registers that drive the gates' enables now reach every copy of their gate: clone those
+# over the fanout limit by sink cluster, as the cloning stage does
+source flow/clone.tcl
+set scan_reserve 0
+clone_registers 2
+puts "cts: [dict size $families] enable registers cloned, $removed buffers and inverters of their old trees removed"
+detailed_placement
+
 # Buffer the enable nets, which now reach every copy of their gate. repair_design passes over
 # nets under case analysis, so the scan controls are freed for it.
 estimate_parasitics -placement
@@ -98,6 +106,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 report_slack
+write_cloning_table $build/reports/cloning_cts.txt "Register cloning after clock-gate cloning"
 
 # Take the SRAM clock pins off the clock net, so the tree builder puts no macro tree beside the registers'
 set sram_clocks {}

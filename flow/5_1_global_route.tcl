@@ -34,8 +34,11 @@ estimate_parasitics -global_routing
 report_slack
 puts "route: global routing done at [expr {[clock seconds] - $stage_start}] s"
 
-# Repair slew and capacitance on the routed wires, then setup, rerouting what moved
-repair_design
+# Repair slew and capacitance on the routed wires, then setup, rerouting what moved. The
+# margins allow for the extracted wires: on run 12's route, nets of 5 fF and more had 1.39 times
+# the placement estimate's capacitance, and about 120 pins outside the clock gates' enables
+# ended over the 320 ps slew limit, by up to 0.65 ns.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt

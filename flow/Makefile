@@ -78,10 +78,10 @@ $(eval $(call stage,2_4_pdn,$(FLOW_BUILD)/2_3_taps.odb))
 $(eval $(call stage,2_5_pins,$(FLOW_BUILD)/2_4_pdn.odb))
 $(eval $(call stage,2_6_scan,$(FLOW_BUILD)/2_5_pins.odb))
 $(eval $(call stage,3_1_global,$(FLOW_BUILD)/2_6_scan.odb,$(SDC)))
-$(eval $(call stage,3_2_clone,$(FLOW_BUILD)/3_1_global.odb,$(SDC)))
+$(eval $(call stage,3_2_clone,$(FLOW_BUILD)/3_1_global.odb,$(SDC) $(PROJECT_ROOT)/flow/clone.tcl))
 $(eval $(call stage,3_3_stitch,$(FLOW_BUILD)/3_2_clone.odb,$(SDC)))
 $(eval $(call stage,3_4_place,$(FLOW_BUILD)/3_3_stitch.odb,$(SDC)))
-$(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_place.odb,$(SDC)))
+$(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_place.odb,$(SDC) $(PROJECT_ROOT)/flow/clone.tcl))
 $(eval $(call stage,4_2_repair,$(FLOW_BUILD)/4_1_cts.odb,$(SDC)))
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_repair.odb,$(SDC)))
 $(eval $(call stage,5_2_route,$(FLOW_BUILD)/5_1_global_route.odb,$(SDC)))

@@ -36,6 +36,13 @@ section() {
 }
 
 section cloning_report "$placed" "" "$work/placed.txt"
+
+# The clock-tree stage clones the registers that drive cloned clock gates' enables
+cts_table="$(dirname "$placed")/reports/cloning_cts.txt"
+if ! grep -q "^register " "$cts_table" 2>/dev/null; then
+  echo "Error: cloning report: no table $cts_table from the clock-tree stage"
+  exit 1
+fi
 section fanout_report "$final" "$spef" "$work/final.txt"
 
 # Assemble the report
@@ -47,12 +54,18 @@ fi
 {
   echo "Register cloning and fanout report"
   echo ""
-  echo "Made by scripts/cloning_report.sh from $1 and $(dirname "$1")/reports/cloning_global.txt,"
+  echo "Made by scripts/cloning_report.sh from $1, $(dirname "$1")/reports/cloning_global.txt"
+  echo "and $cts_table,"
   echo "and from $2 with $3."
   echo ""
   echo "On the final layout: $verdict."
   echo ""
   cat "$work/placed.txt"
+  echo ""
+  echo "Registers cloned in the clock-tree stage, once the clock gates were cloned by sink cluster"
+  echo "(flow/4_1_cts.tcl, $cts_table), placement parasitics and ideal clocks:"
+  echo ""
+  cat "$cts_table"
   echo ""
   cat "$work/final.txt"
 } > "$work/report.txt"
