@@ -1,6 +1,7 @@
 # Register cloning procedures, shared by the cloning stage and the clock-tree stage
 
-# Sinks kept free for the scan input: one ahead of stitching, none once the chains are stitched
+# Sinks kept free for the scan input: one ahead of stitching; none once the chains are stitched,
+# when the next flop's scan input is among the sinks and the copies join the chain
 set scan_reserve 1
 
 # Sinks of a net: input pins reached through buffers and inverters, each with its inversion parity.
@@ -82,7 +83,7 @@ proc survey {pass} {
     if {$count <= $::failing_fanout} continue
     set launch [pin_slack $inst QN]
     if {$count + $::scan_reserve > $::fanout_limit} {
-      set groups [expr {int(ceil(double($count) / ($::fanout_limit - $::scan_reserve)))}]
+      set groups [expr {int(ceil(double($count) / ($::fanout_limit - 1)))}]
     } elseif {$launch < 0 && $pass == 1} {
       set groups [expr {int(ceil(double($count) / ($::failing_fanout / 2)))}]
     } else {
@@ -152,6 +153,23 @@ proc clone_registers {first_pass} {
       foreach sink $sinks {
         [lindex $sink 0] disconnect
       }
+      # Once the chains are stitched, the next flop's scan input is set apart: the copies join
+      # the chain behind the register, and the last of them drives it
+      set scan_sinks {}
+      if {$::scan_reserve == 0} {
+        set functional {}
+        foreach sink $sinks {
+          lassign $sink iterm parity
+          if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            if {$parity != 0} { error "clone: $name reaches a scan input through an inversion" }
+            lappend scan_sinks $iterm
+          } else {
+            lappend functional $sink
+          }
+        }
+        if {[llength $scan_sinks] != 1} { error "clone: $name drives [llength $scan_sinks] scan inputs, not one" }
+        set sinks $functional
+      }
       foreach cell $cells {
         set net [[output_iterm $cell] getNet]
         odb::dbInst_destroy $cell
@@ -213,6 +231,16 @@ proc clone_registers {first_pass} {
         drive_group $net $part_sinks $x $y "${name}_fanout$index"
         lappend members $driver
         incr index
+      }
+      if {[llength $scan_sinks]} {
+        set previous $output_net
+        foreach member [lrange $members 1 end] {
+          set si [$member findITerm SI]
+          $si disconnect
+          $si connect $previous
+          set previous [[$member findITerm QN] getNet]
+        }
+        [lindex $scan_sinks 0] connect $previous
       }
       dict set ::families $name [list $members $candidate]
     }
