@@ -6,21 +6,22 @@ load_timing {ss ff}
 set block [ord::get_db_block]
 set eco_route_threads 6
 
-# Extract the routed wires and read them at each corner
+# Extract the routed wires and read them at each corner. Extraction drops the router's patches
+# (the metal it adds at via stacks for minimum area and enclosure: 177,738 on run 12's route, none
+# left in its ECO database, which then gave 26,685 V1.M2.EN.2 markers and 33,692 minimum-area
+# misses at sign-off), so only the child session below extracts, and this one never saves a
+# database that went through extraction.
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/$name.spef
+  read_extracted $name
+}
+proc read_extracted {name} {
   foreach corner $::corners {
     read_spef -corner $corner $::build/$name.spef
   }
 }
 define_process_corner -ext_model_index 0 rc
-if {[info exists ::env(ECO_STEP)]} {
-  foreach corner $corners { read_spef -corner $corner $build/6_1_eco_before.spef }
-} else {
-  extract 6_1_eco_before
-}
-report_slack
 
 # Threshold-voltage swaps for setup come first. The flavours of a cell share its outline and
 # pins, so a swap leaves the routed wires as they are. The resizer picks the swaps in a session
@@ -33,6 +34,8 @@ proc footprint {name} {
 }
 set swap_list $build/reports/6_1_vt_swaps.txt
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "vt_swaps"} {
+  extract 6_1_eco_before
+  report_slack
   # The resizer's callbacks need the global router's state
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
@@ -51,6 +54,16 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "vt_swaps"} {
   puts "eco: Vt swaps written to $swap_list"
   exit
 }
+
+# Extract and pick the threshold-voltage swaps in their own session, then read its parasitics
+file delete $swap_list
+set ::env(ECO_STEP) vt_swaps
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/6_1_eco.tcl \
+  << "" 2>@1} log]} { puts $log; error "eco: the Vt swap session failed" }
+unset ::env(ECO_STEP)
+if {![file exists $swap_list]} { puts $log; error "eco: the Vt swap session wrote no list" }
+read_extracted 6_1_eco_before
+report_slack
 
 # Worst setup and hold slack over the loaded corners
 proc timing_met {} {
@@ -82,12 +95,6 @@ if {$violations > 1000} {
 }
 
 # Threshold-voltage swaps, picked in their own session and made here
-file delete $swap_list
-set ::env(ECO_STEP) vt_swaps
-if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/6_1_eco.tcl \
-  << "" 2>@1} log]} { puts $log; error "eco: the Vt swap session failed" }
-unset ::env(ECO_STEP)
-if {![file exists $swap_list]} { puts $log; error "eco: the Vt swap session wrote no list" }
 set swapped 0
 set list_file [open $swap_list]
 foreach line [split [read $list_file] \n] {
@@ -197,7 +204,6 @@ set report [open $build/reports/6_1_eco_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "eco: $violations routing violations left"
+save_stage
 extract 6_1_eco_after
 report_slack
-
-save_stage
