@@ -7,15 +7,16 @@ export THREADS
 export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/smu.toml
-# Extra flags for the whole sign-off run: SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv,
-# SIGNOFF_ARGS=--release applies the release bars
+# Extra flags for the whole sign-off run: SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv.
+# The release bars need a run of their own (make release), since signoff takes --record and
+# --release together as an error.
 SIGNOFF_ARGS ?=
 PLACED_DB := build/flow/3_4_place.odb
 
 .PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test \
         bench mutant-proofs place check-floorplan early signoff clean flow-final signoff-full own-checks \
         scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions \
-        stage-slack-report cloning-report unit-picture
+        stage-slack-report cloning-report unit-picture release
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
@@ -85,6 +86,11 @@ flow-final:
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full
+
+# Release bars on the same files, in a run of its own after one that recorded its figures
+# (make signoff SIGNOFF_ARGS=--record), with which it compares them
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release
 
 # Own checks and the flow's checks on one database, before routing too: make own-checks DB=build/flow/4_2_repair.odb
 OWN_CHECKS := scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions
