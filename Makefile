@@ -16,7 +16,7 @@ PLACED_DB := build/flow/3_4_place.odb
 .PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test \
         bench mutant-proofs place check-floorplan early signoff clean flow-final signoff-full own-checks \
         scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions \
-        stage-slack-report cloning-report unit-picture release
+        stage-slack-report cloning-report unit-picture release manifest
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:
@@ -72,7 +72,13 @@ early:
 FINAL_DB := build/flow/6_final.odb
 signoff:
 	DB=$(FINAL_DB) SLEW_ROUTED=--routed SPEF_SS=build/flow/6_final_ss.spef SPEF_FF=build/flow/6_final_ff.spef \
-	  scripts/run_steps.sh flow-final signoff-full lane-test $(OWN_CHECKS) stage-slack-report cloning-report
+	  scripts/run_steps.sh flow-final signoff-full lane-test $(OWN_CHECKS) stage-slack-report cloning-report manifest
+
+# Checksums of every hand-off view and report of the final layout; a missing one fails the step
+manifest:
+	cd build && sha1sum views/smu_top* flow/reports/stage_slack.txt flow/reports/cloning.txt \
+	  flow/reports/clock_final.txt signoff/full/report.json > manifest.sha1
+	@echo "manifest: wrote build/manifest.sha1, $$(wc -l < build/manifest.sha1) files"
 
 # Hand-off reports on the final layout, with the placed figures beside them
 stage-slack-report:

@@ -327,18 +327,22 @@ western half and back south along its eastern half. Chain 15 holds every ``hclk`
 those of the configuration block. The stages of each synchronizer stay together and in order.
 
 ==================================  ========  ==========
-Chains                              Clock     Flops each
+Chains (release 1.0)                Clock     Flops each
 ==================================  ========  ==========
-0, 3, 7 and 11                      core_clk  653
-1, 2, 4 to 6, 8 to 10 and 12 to 14  core_clk  652
+0, 2, 4, 5, 7, 10 and 12            core_clk  653
+1, 3, 8, 9, 11, 13 and 14           core_clk  652
+6                                   core_clk  654
 15                                  hclk      331
 ==================================  ========  ==========
 
 After the clock tree is built each chain is reordered so that flops on one clock leaf follow each
 other, which avoids hold misses between neighbours on different leaves. The reordering keeps every
-flop on its chain, so the lengths above stay as stitched. ASAP7 scan flops have only an inverted
+flop on its chain. The clock-tree stage's copies of the registers that drive the clock gates'
+enables join the chain behind their register, so a chain can grow by a flop or two after
+stitching; the lengths above are those of release 1.0's netlist. ASAP7 scan flops have only an inverted
 output (QN), and each flop passes its bit on from it, so a chain of odd length delivers its input
-inverted at ``scan_out`` (chains 0, 3, 7, 11 and 15 above) and one of even length does not. The
+inverted at ``scan_out`` (chains 0, 2, 4, 5, 7, 10, 12 and 15 above) and one of even length
+does not. The
 hand-off netlist lists the ``scan_in`` and ``scan_out`` ports and, between them, the flops of each
 chain in order, from which your pattern generator takes the chains. The lengths depend on the
 number of register copies that placement makes, so take them from the netlist of the release that
@@ -391,33 +395,29 @@ and the cloning report (``build/flow/reports/cloning.txt``) on the final layout.
 Known limitations
 -----------------
 
-The block is not signed off. The views are written from the best routed database, and every
-check that it misses stands in ``signoff/pending`` with its figure. The figures of the current
-release are in the README, section Sign-off status, and change with each run.
+The block is not signed off. The views of release 1.0 are written from run 14's final layout,
+and every check that it misses stands in ``signoff/pending`` with its figure. The figures are in
+the README, sections Release 1.0 and Targets and results, and in the release notes.
 
-* The routing is not clean. The last routed layout had one detailed-routing pass, and the
-  violations that it left include shorts. The DRC and LVS checks fail on them, and a few M2 shapes
-  of the database are missing from the GDS, so the GDS is not fit for tape-out. The current flow
-  overflows global routing at the channels between the stack SRAMs.
-* Timing is not met. The Liberty views and the SPEF describe the last routed layout, so your own
-  timing of the block will show the same misses at SS, TT and FF.
-* No repair has yet run on extracted routed wires. Some pins are over the slew limit at every
-  corner and one net is over its capacitance limit, and the clock skew at the port registers of
-  ``core_clk`` and the clock slew at TT exceed their limits.
-* The static IR drop of the last routed layout is over the 3% limit on both rails. The current
-  grid gave 1.55% and 1.56% on that layout, but no routed layout has it yet.
-* The check that matches the final netlist's registers to the RTL failed on the last routed
-  layout. The current synthesis keeps the register names, and the check passes on its netlist
-  after the clock tree.
-* The logic-depth changes in the frozen RTL rest on simulation. No equivalence proof between
-  the RTL before and after them was run.
+* Timing is not met at SS. Setup misses by 23.5 ps on 10 endpoints, all from one copy of
+  ``u_linear_layer.partial_held[1]`` into lane 0's operand registers, so your own timing of the
+  block at SS will show those misses. TT and FF meet setup, and hold is met at every corner in
+  both modes (3.3 ps at FF at the least).
+* 129 pins are over the 320 ps slew limit at SS (91 at TT, 87 at FF), the worst 0.76 ns, chiefly
+  register data inputs in the lanes and the linear layer and test-enable pins of cloned clock
+  gates. No repair has yet run on the routed wires beyond threshold-voltage swaps.
+* ``core_clk`` skew over the block's registers and SRAM clock pins is 76.3 ps at SS, above the
+  50 ps that the project aims at. The port registers are within 25.2 ps of the mean arrival,
+  inside the 45.5 ps that the port budgets allow for.
+* The DRC check ran on 89 of the die's 442 windows, drawn by the sign-off command; the others were
+  not checked.
 * The SRAM views are typical only and their layouts are absent (section `SRAM macros`_).
 * The kit has no antenna rules, so no antenna check is made, and no LVS deck, so the LVS check
   traces metal to cell pins instead of comparing devices.
-* ``make signoff`` has not run to its end from an empty build folder.
-* The block has about twice the planned cell count, the linear layer being the largest unit. Two
-  lanes are the fewest that meet the throughput.
-* The lane stage balance, judged for each lane, is missed on the last routed layout.
+* The logic-depth changes in the frozen RTL rest on simulation. No equivalence proof between
+  the RTL before and after them was run.
+* The block has about 94,000 cells, twice the planned count, the linear layer being the largest
+  unit. Two lanes are the fewest that meet the throughput.
 * One mutant survives the testbench. It keeps a forward flag out of the core reset, and a proof
   shows that it changes no output under resets of the specified minimum length.
 * The four-state reset simulation runs on a flat Verilog copy elaborated by Yosys, because Icarus

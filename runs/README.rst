@@ -37,6 +37,12 @@ Rows without a record decided nothing new.
    13   logic depth (frozen)   place+repair  -10.0     -77         9.0       n/a       n/a    n/a         13-current-flow-global-route.rst
    13b  logic depth (frozen)   cts+repair    -23.6     -249        14.8      n/a       n/a    n/a         13-current-flow-global-route.rst
    13c  logic depth (frozen)   global route  -36.9     -2,622      10.8      0         n/a    n/a         13-current-flow-global-route.rst
+   14   logic depth (frozen)   place+repair  -10.0     -77         9.0       n/a       n/a    n/a         14-release.rst
+   14b  logic depth (frozen)   cts+repair    -14.8     -146        14.9      n/a       n/a    n/a         14-release.rst
+   14c  logic depth (frozen)   global route  -34.5     -2,863      7.9       0         n/a    n/a         14-release.rst
+   14d  logic depth (frozen)   detail route  -45.0     -4,704      3.1       n/a       0      n/a         14-release.rst
+   14e  logic depth (frozen)   eco (Vt)      -23.5     -109        3.1       n/a       0      n/a         14-release.rst
+   14f  logic depth (frozen)   final         -23.5     -109        3.3       n/a       0      12,636 um2  14-release.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -46,7 +52,8 @@ through synthesis and the new power grid, and stops at global routing. Run 12 is
 with every stack SRAM facing east, which cleared the global-route overflow, and the first run
 whose detailed routing converged (row 12d, extracted) and whose ECO stage ran (row 12e, Vt swaps
 on the extracted routed wires). Run 13 is the flow at commit fd493c2 from an empty build folder,
-stopped at global routing. The global-route rows are before that stage's repairs.
+stopped at global routing. Run 14 is release 1.0, commit abade71 from an empty build folder
+through ``make signoff`` and sign-off; its final row is the sign-off run's. The global-route rows are before that stage's repairs.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

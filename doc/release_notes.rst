@@ -1,0 +1,99 @@
+BAGPIPE-SMU release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit abade71, built by run 14 from a fresh clone and an empty build folder.
+``make signoff THREADS=8 SIGNOFF_ARGS="--record --release"`` ran the flow from synthesis to GDS
+and the hand-off views, the own checks and the two hand-off reports, all passed; its sign-off
+step stopped at once, because signoff refuses ``--record`` and ``--release`` in one run (SIGNOFF
+ERROR). ``signoff run signoff/smu.toml -j 8 --record --out build/signoff/full`` then ran on the
+same build folder and checkout, and after it the release bars, ``signoff run signoff/smu.toml
+--release`` (``make release``), with the checkout moved to commit 5a91acf, which changes only the
+pending list, the recorded figures and the Makefile; no flow input differs from abade71. The
+record of the run is runs/14-release.rst, with excerpts of its reports in
+runs/14-release-excerpts.txt.
+
+The block is not signed off. The recorded run ended SIGNOFF FAIL because drc, lvs and routing
+passed under pending rows that no longer applied (removed by commit 5a91acf); with them removed,
+two checks stay open, slack and electrical. The release bars accept no open item, so the release
+run ended SIGNOFF FAIL on those two, with 27 checks passed, record among them: every figure
+equalled runs/signoff.csv.
+
+Figures
+~~~~~~~
+
+All from run 14, extracted parasitics, propagated clocks, func mode unless noted.
+
+==========================================  ================================  ====================
+figure                                      run 14                            limit
+==========================================  ================================  ====================
+setup slack at SS                           -23.5 ps, 10 endpoints,           >= 0
+                                            TNS -0.11 ns
+setup slack at TT and FF, both modes        met                               >= 0
+hold slack, every corner, both modes        met, worst 3.3 ps at FF           >= 0
+                                            (``scan_in[3]``)
+slew                                        129 pins over at SS, 91 at TT,    320 ps
+                                            87 at FF, worst 0.76 ns
+capacitance                                 within the limits                 Liberty limits
+routing                                     no router violation after seven   none
+                                            iterations; routing check passed
+drc                                         passed on the 89 of the die's     none
+                                            442 windows that the check draws
+lvs                                         passed (metal traced to cell      none
+                                            pins; the kit has no LVS deck)
+static IR drop                              2.01% on VDD, 1.57% on VSS        3% a rail
+core_clk skew at SS                         76.3 ps (gated registers 66.0,    50 ps (project
+                                            ungated 44.2)                     target)
+lane stage spread                           50.3 and 77.4 ps                  100 ps
+largest register fanout                     32                                32
+SLVT share                                  5.2% (93,796 cells)               28%
+cell area                                   12,636 um2                        no limit
+power (signoff power check)                 90.0 mW                           no limit
+throughput, sustained workload              106.84 cycles per compression     112
+scan                                        16 chains shifted through, 331    every flop
+                                            to 654 flops each
+==========================================  ================================  ====================
+
+Hand-off
+~~~~~~~~
+
+``make signoff`` wrote the views to build/views with their checksums. Since release 1.0 its last
+step, ``make manifest``, also writes build/manifest.sha1 over the views and the reports; on run 14
+that command ran on its own after the recorded sign-off run. Run 14's checksums:
+
+.. code-block:: text
+
+   f1dc5bdcf28ecd26469df0d6fc11dd14e2a1ba3f  views/smu_top.gds
+   22e76c23c0d32de877c546583f0ad5de69cf78ad  views/smu_top.lef
+   14d7b0361953bf668b147f1d8c0a0a595d93933e  views/smu_top.v
+   cac617e5542aea8965b8becbc497bccb5d4d0795  views/smu_top_ff.lib
+   27533294081842b57502b8e35e9e58cfbd50295b  views/smu_top_ff.spef
+   813db6ef80148564491662707d19c098e892a6a2  views/smu_top_func.sdc
+   b85762e2cb383511b8944b769e01fc69892e95c0  views/smu_top_power.v
+   f58d9bcd0f5e45f41a5ee0f4fa83b27be23e6d3c  views/smu_top_shift.sdc
+   557dbc82dee64139370a6e494eea8e7c04ad2d7c  views/smu_top_ss.lib
+   27533294081842b57502b8e35e9e58cfbd50295b  views/smu_top_ss.spef
+   b81a5ab8dfc64d5fb76389e93e0bac304ddcf6a7  views/smu_top_tt.lib
+   27533294081842b57502b8e35e9e58cfbd50295b  views/smu_top_tt.spef
+   67b2d8aa7376b6e8649618f4fc0f117e06f47f8a  views/smu_top_views.sdc
+   b70bfccc79be43860cfbbeaf936ff1e27b914a05  flow/reports/stage_slack.txt
+   9ae006d7df9c091b6b6975fd665c738e8479a043  flow/reports/cloning.txt
+   418e750c7159eafa9476eafd5fcdd77e59e96331  flow/reports/clock_final.txt
+   f2508234051a7934741d2ef560560af19fd1dad3  signoff/full/report.json
+
+Open items
+~~~~~~~~~~
+
+- Setup at SS misses by 23.5 ps on 10 endpoints, all from one copy of
+  ``u_linear_layer.partial_held[1]`` into the operand registers of lane 0. The ECO stage makes
+  threshold-voltage swaps only (353 in run 14). Its rerouting branch, which adds and resizes
+  cells, reached 12 router violations on run 12's route and is off by default (ECO_REROUTE=1).
+- 129 pins at SS are over the 320 ps slew limit, chiefly data inputs of lane and linear-layer
+  registers and test-enable pins of cloned clock gates, on routed nets that no stage repairs yet.
+- core_clk skew at SS is 76.3 ps against the 50 ps that the project aims at. No limit of the
+  specification's is missed by it; setup and hold are judged with it.
+- The SRAM views are typical only, with a 10% derate, and the GDS holds the SRAMs as empty cells.
+- The design has 93,796 cells against a plan of about 52,000.
+- The further open items of the README, section Status, stand.

@@ -8,122 +8,85 @@ its context and depth, on a second 256-bit AXI4-Stream. The hash is Poseidon2 ov
 p3-koala-bear 0.8.0. Configuration and the empty-subtree defaults are loaded over AHB-Lite on an
 asynchronous fabric clock. The block is closed flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
-![Final layout of run 12: converged detailed route, Vt-swap ECO and fill](runs/12-layout.png)
+![Final layout of release 1.0 (run 14): converged detailed route, Vt-swap ECO and fill](runs/14-layout.png)
 
-The cells by unit on the same layout are in runs/12-final-units.png.
+The cells by unit on the same layout are in runs/14-final-units.png.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review
-table is doc/design_review.rst and the integration notes are doc/integration.rst.
+table is doc/design_review.rst, the integration notes are doc/integration.rst and the release
+notes are doc/release_notes.rst.
+
+## Release 1.0
+
+Release 1.0 is commit abade71, built by run 14 from a fresh clone and an empty build folder
+(runs/14-release.rst). It is not signed off: setup at SS misses by 23.5 ps on 10 endpoints, and
+129 pins are over the slew limit at SS. Every other check of `signoff run signoff/smu.toml`
+passes or has nothing to judge, and so do the project's own checks. Every figure in the next two
+sections is run 14's.
 
 ## Targets and results
 
-The RTL at this commit is frozen (section RTL freeze). Run 12 is the last run through the whole
-flow and a full `signoff run`: its layout is routed with no router violation, and setup, some
-electrical limits and a few other checks are still missed (section Sign-off status). Run 13 is
-the flow at commit fd493c2 from an empty build folder on a fresh clone, stopped at global
-routing; it repeats run 12 to placement. Timing is func mode at SS with 5% OCV and 27 ps setup
-uncertainty; runs before the clock tree use ideal clocks, and final figures use extracted
-parasitics.
+Timing is func mode with 5% OCV and 27 ps setup uncertainty, on the final layout with extracted
+parasitics and propagated clocks, as the sign-off run measured it (runs/signoff.csv), unless a row
+says otherwise.
 
-| target (specification) | limit | measured | source |
+| target (specification) | limit | run 14 (release 1.0) | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps, WNS >= 0 | -327.5 ps on the routed layout (TNS -76.0 ns; TT -9.9 ps) | run 10 |
-| | | -25.9 ps after the clock tree and its repair; -226.8 ps at global route (TNS -186.7 ns) | run 11 |
-| | | -25.1 ps after the clock tree and its repair; -37.5 ps at global route (TNS -3.0 ns) | run 12 |
-| | | -84.4 ps on the converged detailed route, extracted; -28.9 ps on the final layout after 183 Vt swaps (TNS -0.52 ns; 6_final stage report) | run 12 |
-| | | -23.6 ps after the clock tree and its repair; -28.5 ps after the global-route stage's repairs (TNS -0.87 ns) | run 13 |
-| hold at FF | WNS >= 0 | -12.1 ps on the routed layout | run 10 |
-| | | -0.4 ps after the clock-tree repair with 113 hold buffers (SS 24.9 ps); -17.9 ps at global route | run 11 |
-| | | 15.0 ps after the clock-tree repair with 4,240 hold buffers (SS 33.7 ps); 6.7 ps at global route; -1.1 ps on the final layout (one scan input; SS 10.7 ps) | run 12 |
-| placed timing | within 45 ps of the period | 14.7 ps after placement repair, -3.9 ps after the lane's power recovery | run 11 |
-| throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check on this RTL |
+| core clock, setup at SS | 909 ps, WNS >= 0 | -23.5 ps on 10 of 22,815 endpoints (TNS -0.11 ns), all from one copy of `u_linear_layer.partial_held[1]` into lane 0's operand registers; met at TT and FF and in shift mode | signoff slack check |
+| hold | WNS >= 0 at every corner | met; worst 3.3 ps at FF on `scan_in[3]` | signoff slack check |
+| slew | 320 ps | 129 pins over at SS, 91 at TT, 87 at FF, worst 0.76 ns (missed) | signoff electrical check |
+| capacitance | Liberty limits | within | signoff electrical check |
+| throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
-| lane stage balance, each lane | worst setup slacks within 100 ps | 108.7 and 125.1 ps on the routed layout (missed) | scripts/lane_stage_slack.tcl, run 10 |
-| | | 57.0 and 112.7 ps after placement, 42.6 and 82.8 ps after the clock-tree repair (ideal clocks) | run 11 |
-| | | 96.4 and 104.7 ps after placement, 62.5 and 75.1 ps after the clock-tree repair (ideal clocks); 52.7 and 85.1 ps on the final layout, extracted, propagated clocks (met) | run 12 |
-| fanout after cloning | at most 32 sinks, stall path included | 32 | scripts/check_fanout.tcl, run 11 placement |
-| | | 86 on the final layout (missed): `u_round_sequencer.first_valid` and `u_linear_layer.second_active` (48) drive the enables of the cloned clock gates | scripts/check_fanout.tcl, run 12 |
-| SLVT share | at most 28% of cells | 5.4% on the final layout (5,084 of 93,472 cells) | scripts/slvt_share.tcl, run 12 |
-| outline | rectangle 1.6:1 at 53% starting utilization | core 257.472 x 160.920 um, die 259.632 x 163.080 um, fixed at RTL freeze | run 08 |
-| size | about 52,000 placed cells (ceiling 104,000) | 79,697 synthesized, 84,236 placed, 94,076 after the clock tree and its repair | run 11 |
-| | | 84,503 placed, 93,223 after the clock tree and its repair | run 12 |
-| pins | ingress west, egress east, clocks, resets, AHB north | as placed, checked by scripts/check_floorplan.tcl | run 11 placement |
-| signal layers | M1 to M7 | routed on M2 to M7, nothing above M7; 36,963 router violations after the first detailed-routing pass | run 10 |
-| | | global route on M2 to M7 with no overflowed edge (run 11: 69); detailed routing converged in seven iterations to no router violation | run 12 |
-| static IR drop | 3% per rail, 3 mW per macro | 3.96% on VDD and 3.52% on VSS (missed) | signoff ir check, run 10 |
-| | | 1.55% and 1.56% with the current grid on run 10's layout, grid rebuilt alone | signoff ir check, grid trial |
-| clock skew, core_clk at SS | at most 50 ps (project target) | 216.6 ps on the routed layout | run 10 |
-| | | 62.2 ps after the clock-tree repair, 65.4 ps on a trial global route | run 11 |
-| | | 46.0 ps after the clock-tree repair; 65.6 ps on the final layout, extracted (gated registers 64.7 ps, ungated 27.6 ps; build/flow/reports/clock_final.txt) | run 12 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is proved equivalent (tests/mutants) | signoff mutants check, this commit |
-| coverage | 90% of lines and branches | 99.8% and 98.7% | signoff coverage check, run 10 |
+| lane stage balance, each lane | worst setup slacks within 100 ps | 50.3 and 77.4 ps (96.4 and 104.7 ps after placement, ideal clocks) | build/flow/reports/stage_slack.txt |
+| fanout after cloning | at most 32 sinks, stall path included | 32 | build/flow/reports/cloning.txt, scripts/check_fanout.tcl |
+| SLVT share | at most 28% of cells | 5.2% | scripts/slvt_share.tcl, scripts/cell_count.tcl |
+| outline | rectangle 1.6:1 at 53% starting utilization | core 257.472 x 160.920 um, die 259.632 x 163.080 um, fixed at RTL freeze; 60.2% utilization at the end | signoff goals check, scripts/check_floorplan.tcl |
+| size | about 52,000 placed cells (ceiling 104,000) | 79,689 synthesized, 84,503 placed, 93,796 on the final layout, 12,636 um2 of cells | signoff size check, scripts/cell_count.tcl |
+| pins | ingress west, egress east, clocks, resets, AHB north | as placed | scripts/check_floorplan.tcl |
+| signal layers | M1 to M7 | routed on M2 to M7; no router violation after seven iterations | signoff routing check |
+| DRC and LVS | none | passed (DRC on the 89 of 442 windows that the check draws; LVS traces metal to cell pins, as the kit has no LVS deck) | signoff drc and lvs checks |
+| static IR drop | 3% per rail, 3 mW per macro | 2.01% on VDD, 1.57% on VSS | signoff ir check |
+| clock skew, core_clk at SS | at most 50 ps (project target) | 76.3 ps (gated registers 66.0 ps, ungated 44.2 ps; missed); port-register skew 25.2 ps against 45.5 ps and clock slew at TT 23.1 ps against 60 ps (passed) | build/flow/reports/clock_final.txt, signoff clocks check |
+| power | none | 90.0 mW at TT on the sustained workload | signoff power check |
+| mutants | 85% of all and 70% of control mutants caught | 29 of 30 and 20 of 20; the survivor is proved equivalent (tests/mutants) | signoff mutants check |
+| coverage | 90% of lines and branches | 99.8% and 98.7% | signoff coverage check |
+| scan | every flop but the reset synchronizer's on a chain | 16 chains of 331 to 654 flops, each shifted through | scripts/scan_shift.sh |
 
-The block is not signed off. Every known miss of the last sign-off run stands in signoff/pending
-with its figure.
+The history of every run is in runs/README.rst.
 
 ## Sign-off status
 
-Run 12 is the last full sign-off run and the first whose layout is routed clean. It took run 12's
-global route (commit fa8c0f5 with every stack SRAM facing east, section Targets and results)
-through detailed routing to convergence, the ECO stage of commit 901c23c, fill, GDS and the whole
-`signoff run signoff/smu.toml --record` in both modes, then the project's own checks and the two
-hand-off reports. The detailed router converged in seven iterations to no violation. Its extracted
-setup at SS was -84.4 ps; the ECO stage's threshold-voltage swaps (183 cells, no wire changed)
-took it to -28.9 ps, TNS -0.52 ns, with hold at FF -1.1 ps on one scan input. The ECO stage cannot
-yet add or resize cells on a routed layout, because the router's ECO pass did not converge
-(runs/12-stack-sram-orientation.rst), so the misses that the swaps leave stand.
+Run 14 ran `make signoff` from an empty build folder on a fresh clone of commit abade71, then
+`signoff run signoff/smu.toml --record` on the same files, and then the release bars (`make
+release`) with the checkout at commit 5a91acf, which changes only the pending list, the recorded
+figures and the Makefile. The recorded run ended SIGNOFF FAIL: drc, lvs and routing failed only
+because their pending rows no longer applied, and commit 5a91acf removes them. Passed: lock,
+size, structure, design, bench, placement, crossings, coverage, equiv, lvs, grid, parasitics,
+corners, rtl, power, macros, gatesim, mutants, ir, exceptions, clocks, constrained, sdc, drc,
+routing and goals; antenna (no antenna rules in the kit), frozen, rebuilt, levels, faults and
+record had nothing to judge. Open, each in signoff/pending with its figure: slack and electrical.
+The release bars ended SIGNOFF FAIL, with 27 checks passed (record among them: every figure
+equalled runs/signoff.csv) and slack and electrical failed, since the release bars accept no open
+item.
 
-The run recorded runs/signoff.csv and ended SIGNOFF FAIL only because rtl, ir and clocks now
-pass under pending rows that this commit removes, and because of crossings (below). Passed: lock, size, structure, bench, design, placement,
-coverage, grid, equiv, mutants, parasitics, corners, rtl (its pending row is removed), gatesim,
-macros, power, ir (its row removed; the new grid), clocks (its row removed: port skew and clock
-slew at TT within their limits), constrained and sdc; antenna, frozen and rebuilt had nothing to
-judge. Open, each in
-signoff/pending with its figure: routing (the check's own routing rules find 17 rules broken,
-chiefly corner spacing, 9,374 on M3, where the router reported none), slack (setup at SS -28.9 ps on 40 endpoints, TNS -0.52 ns; hold
-at FF -0.07 ps on one scan input), electrical (820 pins over the 320 ps slew limit at SS, the worst
-the test-enable pins of the cloned clock gates, whose net the flow never buffered because case
-analysis holds it), drc (14 database shapes on M2 missing from the GDS, and deck markers that the
-router did not report, chiefly V1.M2.EN.2 on 26,685 vias) and lvs (the same 14 shapes; no short
-and no open). crossings failed in shift mode, where test_mode bypasses the reset synchroniser and
-core_rst_n reaches 908 registers directly; signoff/smu.toml now lists that crossing for shift mode
-and `signoff run --only crossings` with it then passed on the same layout, the shift entry
-printed as listed and not verified.
+The own checks on the same layout all pass: scan shift through all 16 chains, reset state, SLVT
+share, floorplan, regions, cell count, lane stage spread and fanout, and both hand-off reports.
 
-The own checks on the same layout: lane stage spread 52.7 and 85.1 ps (met, judged per lane on
-extracted wires with propagated clocks), SLVT share 5.4%, floorplan, regions and cell count pass,
-and fanout fails: `u_round_sequencer.first_valid` drives 86 sinks and `u_linear_layer.second_active`
-48, the enables of the cloned clock gates (own:fanout in signoff/pending). core_clk skew at SS is
-66.2 ps against the 50 ps aimed at (gated registers 65.3 ps, ungated 27.7 ps).
+What changed from run 12's sign-off, and why (runs/14-release.rst):
 
-Run 10 (runs/10-first-routed-layout.rst) was the first pass of the whole flow to GDS, after one
-detailed-routing pass only; its eight misses were the starting point of runs 11 and 12.
-
-Run 11 (runs/11-clock-gate-cloning.rst) fixed the causes that run 10 found before routing, and
-judged each fix at the stage that shows it:
-
-- Clock tree: each clock gate is cloned by sink cluster and placed at its cluster, gates whose
-  registers clock early are delayed against the ungated registers, and each SRAM clock pin has
-  a buffer of its own. core_clk skew after the tree fell from 119.9 to 62.2 ps, and to 46.0 ps in
-  run 12.
-- Hold: the scan chains are reordered by clock leaf after the tree, and hold is repaired after
-  the tree only. The hold repair placed 113 buffers, against 13,084 in run 10.
-- rtl: synthesis keeps the flip-flops under their RTL names and the register copies are named
-  `<register>$clone<n>`. The rtl check passed on run 11's netlist after the clock tree.
-- ir: the grid has an M8 strap of each rail on every bump row and dense M7 over the SRAMs. The
-  ir check gave 1.55% and 1.56% on run 10's layout with only its grid rebuilt.
-
-Global routing then left 69 overflowed edges, most near the mouths of the 15 um channels between
-the stack SRAMs (x 80 to 110 um, y 30 to 50 um and y 110 to 120 um), where the pins of both SRAMs
-of a row faced the same channel. Its 30 congestion iterations rerouted nets around them, and setup
-fell to -226.8 ps at SS (TNS -186.7 ns). A trial with 5 congestion iterations on the same database
-gave -98.7 ps (TNS -24.9 ns) with 209 overflowed edges.
-
-Run 12 (runs/12-stack-sram-orientation.rst) turned ST1, ST3 and DF to MY, so that every stack SRAM
-faces its pins east and each channel carries the pins of one SRAM. Its global route ended with no
-overflow, setup at -37.5 ps (TNS -3.0 ns) and hold met at both corners, and core_clk skew after
-the tree was 46.0 ps. That orientation is now the floorplan. Detailed routing, the ECO stage and
-sign-off of this layout are the next run.
+- drc, lvs and routing pass. The ECO stage had extracted the wires in the session that saved its
+  database, and extraction drops the 177,738 patches that the detailed router adds at via stacks
+  for minimum area and enclosure. All 26,685 V1.M2.EN.2 markers of run 12 sat on such stacks, and
+  the routing check's 33,692 minimum-area misses came from them too. The stage now extracts in a
+  session of its own (commit abade71).
+- Fanout passes: the registers that drive the enables of the cloned clock gates are cloned by
+  sink cluster in the clock-tree stage and join the scan chains behind their register (commits
+  121d46e and 55394d5).
+- Hold is met at every corner, and setup at SS went from -28.9 ps to -23.5 ps (TNS -0.52 to
+  -0.11 ns). The pins over the slew limit fell from 820 to 129: the test-enable net of the cloned
+  clock gates is now buffered (commit dbba9af), and the global-route stage's repair takes a 20%
+  slew margin (commit 121d46e).
 
 ## RTL freeze
 
@@ -146,34 +109,36 @@ report, a review or a failing test.
 Closed: the reference model (cross-checked with p3-koala-bear 0.8.0 on 4,096 permutations), the
 frozen RTL with two lanes, the self-checking testbench with nine runs, the unit tests, mutants
 (the one survivor proved equivalent) and coverage, the constraints for both modes with scan_en
-timed in shift, the crossings and structure checks, the flow through placement with register
-cloning (stall path included) and scan stitching (16 chains), the clock tree with cloned clock
-gates, the hand-off reports and views (section Hand-off), and a first pass of the whole flow to
-GDS and sign-off (run 10).
+timed in shift, the crossings and structure checks, the flow from synthesis to GDS with register
+cloning (stall path included), scan stitching (16 chains), the clock tree with cloned clock
+gates, detailed routing to no violation, the ECO stage's threshold-voltage swaps, the hand-off
+views and reports (section Hand-off), the integration notes, and release 1.0 built by `make
+signoff` from an empty build folder (run 14), whose drc, lvs, routing, ir and clocks checks pass.
 
 Open:
-- Setup at SS misses by 28.9 ps and hold at FF by 0.07 ps on one scan input on run 12's final
-  layout. The ECO stage makes only threshold-voltage swaps: its rerouting branch (new and resized
-  cells, then a detailed-routing pass on their nets) counted 1.8 million router violations in its
-  first pass and is off by default (ECO_REROUTE=1).
-- Slew: the test-enable net of the cloned clock gates is held by case analysis in the flow and was
-  never buffered (6.8 ns at their SE pins); 820 pins in all are over 320 ps at SS.
-- The deck finds markers that the converged router did not report (V1.M2.EN.2 on 26,685 vias and
-  spacing rules on M2 to M4), and 14 M2 shapes of the database are missing from the GDS.
-- The enables of the cloned clock gates raise two registers' fanout to 86 and 48.
-- core_clk skew on the final layout is 66.2 ps against the 50 ps aimed at.
-- `make signoff` has not run to its end from an empty build folder: run 13 did so to global
-  routing, and run 12's routed stages ran from its own build folder, partly by hand (runs/README.rst).
+- Setup at SS misses by 23.5 ps on 10 endpoints (run 14). The ECO stage makes only
+  threshold-voltage swaps. Its rerouting branch (new and resized cells, then a detailed-routing
+  pass on their nets) now keeps the router's patches and came to 12 router violations on run 12's
+  route before it was stopped (68 minutes, 35.4 GB); it is off by default (ECO_REROUTE=1), and its
+  timing after the reroute was not measured.
+- Slew: 129 pins over 320 ps at SS (run 14), on routed nets that no stage repairs yet. A 20% slew
+  margin in the global-route stage's repair, new in run 14, found 170 slew violations there instead
+  of 71 and left setup after that stage at -51.9 ps instead of run 13's -28.5 ps; the final setup
+  was still better than run 12's, so the margin stays until a run isolates its effect.
+- core_clk skew on the final layout is 76.3 ps against the 50 ps aimed at (run 14).
 - The signal wire estimate before routing is 1.39 times short on long nets
   (runs/12-stack-sram-orientation.rst); scaling it was tried and not judged.
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
   bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
-- The design is 94,076 cells after the clock-tree repair against a plan of about 52,000. Two lanes
-  are the fewest that meet the throughput (one lane gives 180 cycles per compression in
-  tests/perm), so LANES stays at 2. The linear layer is the largest unit.
+- The design has 93,796 cells on the final layout against a plan of about 52,000. Two lanes are
+  the fewest that meet the throughput (one lane gives 180 cycles per compression in tests/perm),
+  so LANES stays at 2. The linear layer is the largest unit.
 - The four-state reset simulation runs on a flat Verilog copy elaborated by Yosys, because Icarus
   cannot read some of the RTL's SystemVerilog forms.
-- The SRAM timing rests on typical-only views with a 10% derate.
+- The SRAM timing rests on typical-only views with a 10% derate, and the GDS holds the SRAMs as
+  empty cells.
+- The drc check judges the 89 of the die's 442 windows that it draws; the other windows were not
+  run.
 
 ## Hand-off
 
@@ -182,17 +147,17 @@ final netlist without and with supply pins (smu_top.v, smu_top_power.v), Liberty
 SS, TT and FF (smu_top_ss.lib, smu_top_tt.lib, smu_top_ff.lib, each written in a session of its
 own from constraints without set_driving_cell), SPEF for each corner (one extraction, as the kit
 has one set of rules), the constraints of both modes (smu_top_func.sdc, smu_top_shift.sdc) and
-manifest.sha1 with the checksum of each. It also writes two reports under build/flow/reports:
-stage_slack.txt, the worst setup path into each of the ten stages of each lane after placement and
-on the final layout with each lane's spread against 100 ps (scripts/stage_slack_report.sh), and
-cloning.txt, every cloned register with its copies, sinks and slack before and after cloning, then
-the largest fanout in the lanes, the linear layer, the round sequencer and the stall path
-(scripts/cloning_report.sh). `make unit-picture DB=... PNG=...` draws a layout with the cells
-coloured by unit (runs/12-units.png, after the clock-tree repair of run 12). The view and report
-scripts were tried on run 10's layout and on placed databases. On run 12's final layout the
-stage slack report ran (spread 52.7 and 85.1 ps, met); the cloning report stopped there because
-the copied build folder lacked its placement-stage input (reports/cloning_global.txt), and the
-views were not written from that layout.
+build/views/manifest.sha1 with the checksum of each. It also writes two reports under
+build/flow/reports: stage_slack.txt, the worst setup path into each of the ten stages of each lane
+after placement and on the final layout with each lane's spread against 100 ps
+(scripts/stage_slack_report.sh), and cloning.txt, every cloned register with its copies, sinks and
+slack before and after cloning, the registers cloned in the clock-tree stage, then the largest
+fanout in the lanes, the linear layer, the round sequencer and the stall path
+(scripts/cloning_report.sh). Its last step writes build/manifest.sha1 over the views, both
+reports, the final clock report and the sign-off report. In run 14 both reports passed (spread
+50.3 and 77.4 ps, largest fanout 32) and all views were written; run 14's checksums are in
+doc/release_notes.rst. `make unit-picture DB=... PNG=...` draws a layout with the cells coloured
+by unit (runs/14-final-units.png).
 
 ## Required tools
 
@@ -216,11 +181,14 @@ floorplan, scan and fanout checks, and `signoff run --early` on the placed datab
 line counts the steps that passed and failed.
 
 `make signoff` rebuilds every result from a clean checkout through GDS and the hand-off views,
-runs the whole `signoff run signoff/smu.toml`, then the project's own checks and the two hand-off
-reports on the final layout. It takes hours and runs outside CI (run 10: 3 hours 11 minutes of
-flow from global routing on, and 42 minutes of sign-off; run 11: about 41 minutes of stage time
-from synthesis to the clock-tree repair, and 31 minutes of global routing). The flow runs on
-THREADS=8. `make own-checks DB=build/flow/3_4_place.odb` runs the own checks on an earlier
+runs the whole `signoff run signoff/smu.toml`, then the project's own checks, the two hand-off
+reports on the final layout and the manifest. It takes hours and runs outside CI. Run 14 took
+3 hours 15 minutes of flow on THREADS=8 (44 minutes from synthesis to the tree's repair, 49
+minutes of global routing with its repairs, 85 minutes of detailed routing at a peak of 35 GB,
+7 minutes of ECO, then fill, GDS and views) and 34 minutes of sign-off. `make signoff
+SIGNOFF_ARGS=--record` writes the sign-off figures to runs/signoff.csv; `make release` then
+applies the release bars to the same files in a run of its own, since signoff refuses the two
+flags together. `make own-checks DB=build/flow/3_4_place.odb` runs the own checks on an earlier
 database.
 
 The design is flat, so timing across a hierarchy of hardened blocks does not apply. Timing through
