@@ -114,34 +114,53 @@ if {$open_nets > 0} { error "eco: $open_nets nets lost their wires" }
 puts "eco: $swapped cells swapped to a faster Vt, every routed net keeps its wires"
 report_slack
 
-# The rest needs new and resized cells and a routing pass. The router's ECO pass does not work
-# here yet: with the guides of every untouched net cleared, its first pass counted 1.8 million
-# violations after a setup repair in run 12 (151 nets to route, and the 444 nets whose wires the
-# resizer's swaps had dropped), against 491 after a slew and hold repair alone, and it took over
-# 40 GB. So it runs only with ECO_REROUTE=1, and
-# the misses that the swaps leave go to sign-off. In that branch, repair_design after the swaps
-# also stopped with RSZ-0074 (no tree from the global routes for a net), and ran only ahead of them.
-if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
-  puts "eco: no rerouting ECO; [electrical_violations] slew and load violations left"
+# The rest needs new and resized cells and a routing pass: slew and load, setup, then hold. With
+# ECO_REROUTE=0 the stage stops here and leaves what the swaps left to sign-off.
+if {[info exists ::env(ECO_REROUTE)] && !$::env(ECO_REROUTE)} {
+  puts "eco: rerouting ECO off; [electrical_violations] slew and load violations left"
   save_stage
   exit
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+# Each cell's master, place and the nets on its pins, to find what the repairs change
+proc pin_nets {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" || [$net isSpecial] ? "" : [$net getName]}
+  }
+}
 set cells {}
 foreach inst [$block getInsts] {
-  dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
 }
-repair_design
 
-# Then what the swaps left: setup with new and resized cells and a margin for the reroute, then
-# hold with scan_en free for the shift paths. Only the new and resized cells move in
-# legalization, and the nets on them are routed again and extracted again.
+# One tie cell for each load. repair_design passes over constant nets, and run 14's only tie
+# cell drove 16 flip-flop inputs over 361 um, up to 0.76 ns of slew at SS.
+set ties {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIEHI* $master]} { dict set ties $master/H 1 }
+  if {[string match TIELO* $master]} { dict set ties $master/L 1 }
+}
+foreach port [dict keys $ties] { repair_tie_fanout -separation 0.5 -max_fanout 1 $port }
+
+# Slew and load. The nets under case analysis are freed for it, since repair_design passes over
+# them: in run 14 the scan enable's leaves to the clock gates' SE pins (up to 80 loads on one
+# buffer over 132 um) were 95 of the 129 pins over the slew limit at SS. New nets have no
+# parasitics until they are routed and extracted, so the margins allow for their wires.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "eco: [electrical_violations] slew and load violations left after repair_design"
+
+# Then setup with new and resized cells and a margin for the reroute, then hold with scan_en
+# free for the shift paths.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
-
+report_slack
 
 # Hold the cells that did not change while the new and resized ones are legalized
 set locked {}
@@ -157,53 +176,163 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Drop the detailed wires of every net on a new, resized or moved cell. A Vt swap keeps the
+# Drop the detailed wires of every net on a new, resized or moved cell, and of every net that a
+# cell's pin joined or left (buffers removed, loads moved to a copy or a new buffer, pins
+# swapped), since the old wires would still reach pins that left the net. A Vt swap keeps the
 # outline and pins, so its nets keep their wires: counted as touched, the flip-flops' clock and
 # scan enable nets went too, and the router counted 1.8 million violations in its first pass.
 set touched {}
+set changed {}
 set added 0
+set rewired 0
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
+  set new_nets [lindex $now 3]
+  set names $new_nets
   if {[dict exists $cells $inst]} {
-    lassign [dict get $cells $inst] was_master was_location was_orient
+    lassign [dict get $cells $inst] was_master was_location was_orient old_nets
     if {[footprint $was_master] eq [footprint [lindex $now 0]] && $was_location eq [lindex $now 1] \
-      && $was_orient eq [lindex $now 2]} continue
+      && $was_orient eq [lindex $now 2]} {
+      # Same outline and place: only the nets whose pin changed
+      if {$old_nets eq $new_nets} continue
+      incr rewired
+      set names {}
+      foreach old_name $old_nets new_name $new_nets {
+        if {$old_name ne $new_name} { lappend names $old_name $new_name }
+      }
+    } else {
+      lappend changed $inst
+      lappend names {*}$old_nets
+    }
   } else {
     incr added
+    lappend changed $inst
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $net 1 }
   }
 }
-foreach net [dict keys $touched] {
+
+# The signal nets whose global routes cross a new, resized or moved cell on M1 or M2 are routed
+# again too, over those routes. Left as they were, their wires can close every access to the
+# cell's pins, and the router moves no net without guides: run 12's rerouting trial stopped at
+# 12 shorts on M2 to M4 that no further iteration removed, and a trial on run 14's route that
+# freed only the nets of the cells abutting a changed one (371) still had 67 violations after
+# six iterations, 36 of them shorts on M2. Clock nets and nets of over 16 pins keep their wires.
+set halo 0
+set bin_size [expr {[$block getDbUnitsPerMicron] * 5}]
+set bins {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  for {set bx [expr {[lindex $area 0] / $bin_size}]} {$bx <= [lindex $area 2] / $bin_size} {incr bx} {
+    for {set by [expr {[lindex $area 1] / $bin_size}]} {$by <= [lindex $area 3] / $bin_size} {incr by} {
+      dict lappend bins $bx,$by $area
+    }
+  }
+}
+set low_layers {M1 M2}
+set neighbours {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched $net] || [$net getSigType] eq "CLOCK"} continue
+  if {[llength [$net getITerms]] > 16} continue
+  set found 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni $low_layers} continue
+    set box [$guide getBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] gx0 gy0 gx1 gy1
+    for {set bx [expr {$gx0 / $bin_size}]} {!$found && $bx <= $gx1 / $bin_size} {incr bx} {
+      for {set by [expr {$gy0 / $bin_size}]} {!$found && $by <= $gy1 / $bin_size} {incr by} {
+        if {![dict exists $bins $bx,$by]} continue
+        foreach area [dict get $bins $bx,$by] {
+          lassign $area x0 y0 x1 y1
+          if {$gx1 < $x0 || $gx0 > $x1 || $gy1 < $y0 || $gy0 > $y1} continue
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} break
+  }
+  if {$found} { dict set neighbours $net 1 }
+}
+foreach net [concat [dict keys $touched] [dict keys $neighbours]] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set largest 0
 foreach net [dict keys $touched] { set largest [expr {max($largest, [llength [$net getITerms]])}] }
-puts "eco: $added cells added, [dict size $touched] nets to route again, the largest with $largest pins"
+puts "eco: $added cells added, [llength $changed] new, resized or moved, $rewired rewired;\
+  [dict size $touched] nets on them to route again (the largest with $largest pins),\
+  and [dict size $neighbours] nets whose global routes cross them"
 global_route -end_incremental -allow_congestion
 
 # The detailed router routes every net that has guides, over its existing wires, so the guides
 # of the nets that keep their wires are cleared. With them left, it rerouted the whole die
 # and counted 2.9 million violations in its first pass.
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $touched $net] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  $net clearGuides
-  incr cleared
+proc clear_guides {keep} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $keep $net] || [$net isSpecial]} continue
+    if {[llength [$net getGuides]] == 0} continue
+    $net clearGuides
+    incr cleared
+  }
+  return $cleared
 }
-puts "eco: guides cleared on $cleared nets that keep their wires"
+set reroute [dict merge $touched $neighbours]
+puts "eco: guides cleared on [clear_guides $reroute] nets that keep their wires"
 
 # The router's memory grows with its threads: 42 GB at eight on this die, so it runs on six.
-set_thread_count $eco_route_threads
-detailed_route -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
-set_thread_count $::env(THREADS)
-set report [open $build/reports/6_1_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
+# A pass stops before the router's iterations on stubborn tiles. On run 14's route, with only
+# the abutting cells' nets freed, the first seven iterations went 11,412, 681, 340, 92, 68, 67
+# and 67 violations, most of them shorts on M2 against nets that kept their wires; the next, on
+# stubborn tiles, took 17 minutes and 46.7 GB for 32 left, and the one after it no fewer. So the nets that the violations name, kept wires or not, get fresh global
+# routes and are routed again in a further pass, three times at most.
+proc route_pass {pass} {
+  set report_path $::build/reports/6_1_eco_drc.rpt
+  set_thread_count $::eco_route_threads
+  detailed_route -output_drc $report_path -verbose 1 -droute_end_iter 6
+  set_thread_count $::env(THREADS)
+  set report [open $report_path]
+  set text [read $report]
+  close $report
+  set violations [regexp -all -line {^violation type} $text]
+  puts "eco: routing pass $pass, $violations routing violations left"
+  set named {}
+  foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set named $net 1 }
+  }
+  return [list $violations $named]
+}
+lassign [route_pass 1] violations named
+for {set pass 2} {$violations > 0 && [dict size $named] > 0 && $pass <= 4} {incr pass} {
+  # A connection made again marks a net for the global router, which then gives it new guides
+  global_route -start_incremental
+  foreach net [dict keys $named] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  foreach net [dict keys $named] {
+    set wire [$net getWire]
+    if {[llength [$net getGuides]] == 0} {
+      puts "eco: [$net getName] got no global route and keeps its wires"
+      dict unset named $net
+    } elseif {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $named] nets named by violations routed again; guides cleared on [clear_guides $named] nets"
+  lassign [route_pass $pass] violations named
+}
 puts "eco: $violations routing violations left"
 save_stage
 extract 6_1_eco_after
 report_slack
+puts "eco: [electrical_violations] slew and load violations left on the rerouted wires"

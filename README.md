@@ -116,15 +116,16 @@ views and reports (section Hand-off), the integration notes, and release 1.0 bui
 signoff` from an empty build folder (run 14), whose drc, lvs, routing, ir and clocks checks pass.
 
 Open:
-- Setup at SS misses by 23.5 ps on 10 endpoints (run 14). The ECO stage makes only
-  threshold-voltage swaps. Its rerouting branch (new and resized cells, then a detailed-routing
-  pass on their nets) now keeps the router's patches and came to 12 router violations on run 12's
-  route before it was stopped (68 minutes, 35.4 GB); it is off by default (ECO_REROUTE=1), and its
-  timing after the reroute was not measured.
-- Slew: 129 pins over 320 ps at SS (run 14), on routed nets that no stage repairs yet. A 20% slew
-  margin in the global-route stage's repair, new in run 14, found 170 slew violations there instead
-  of 71 and left setup after that stage at -51.9 ps instead of run 13's -28.5 ps; the final setup
-  was still better than run 12's, so the margin stays until a run isolates its effect.
+- Setup at SS misses by 23.5 ps on 10 endpoints and 129 pins are over the 320 ps slew limit
+  (run 14, release 1.0), where the ECO stage made threshold-voltage swaps only. The ECO stage now
+  goes on by default (ECO_REROUTE=0 stops it after the swaps): one tie cell for each load, slew
+  and load repair with the scan controls freed, setup and hold repair, and detailed-routing passes
+  on the changed nets and the nets whose global routes cross the changed cells. Its figures come
+  from the next run.
+- A 20% slew margin in the global-route stage's repair, new in run 14, found 170 slew violations
+  there instead of 71 and left setup after that stage at -51.9 ps instead of run 13's -28.5 ps;
+  the final setup was still better than run 12's, so the margin stays until a run isolates its
+  effect. That stage passes over the scan enable's nets and the tie net, as the ECO stage did.
 - core_clk skew on the final layout is 76.3 ps against the 50 ps aimed at (run 14).
 - The signal wire estimate before routing is 1.39 times short on long nets
   (runs/12-stack-sram-orientation.rst); scaling it was tried and not judged.
