@@ -283,14 +283,29 @@ proc clear_guides {keep} {
   return $cleared
 }
 set reroute [dict merge $touched $neighbours]
+
+# The guides of the nets that keep their wires are saved first, for the further passes below
+set saved_guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $reroute $net]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  if {[llength $guides]} { dict set saved_guides $net $guides }
+}
 puts "eco: guides cleared on [clear_guides $reroute] nets that keep their wires"
 
 # The router's memory grows with its threads: 42 GB at eight on this die, so it runs on six.
 # A pass stops before the router's iterations on stubborn tiles. On run 14's route, with only
 # the abutting cells' nets freed, the first seven iterations went 11,412, 681, 340, 92, 68, 67
 # and 67 violations, most of them shorts on M2 against nets that kept their wires; the next, on
-# stubborn tiles, took 17 minutes and 46.7 GB for 32 left, and the one after it no fewer. So the nets that the violations name, kept wires or not, get fresh global
-# routes and are routed again in a further pass, three times at most.
+# stubborn tiles, took 17 minutes and 46.7 GB for 32 left, and the one after it no fewer. So
+# the nets that the violations name get their saved guides back, lose their wires and are
+# routed again in a further pass, three times at most. New global routes for them from the
+# incremental global router, asked for by connecting a pin again, came back empty after a
+# detailed-routing pass.
 proc route_pass {pass} {
   set report_path $::build/reports/6_1_eco_drc.rpt
   set_thread_count $::eco_route_threads
@@ -310,25 +325,25 @@ proc route_pass {pass} {
 }
 lassign [route_pass 1] violations named
 for {set pass 2} {$violations > 0 && [dict size $named] > 0 && $pass <= 4} {incr pass} {
-  # A connection made again marks a net for the global router, which then gives it new guides
-  global_route -start_incremental
+  set restored 0
   foreach net [dict keys $named] {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion
-  foreach net [dict keys $named] {
-    set wire [$net getWire]
-    if {[llength [$net getGuides]] == 0} {
-      puts "eco: [$net getName] got no global route and keeps its wires"
-      dict unset named $net
-    } elseif {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[llength [$net getGuides]] == 0 && [dict exists $saved_guides $net]} {
+      foreach guide [dict get $saved_guides $net] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      }
+      incr restored
     }
+    if {[llength [$net getGuides]] == 0} {
+      puts "eco: [$net getName] has no guides and keeps its wires"
+      dict unset named $net
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: [dict size $named] nets named by violations routed again; guides cleared on [clear_guides $named] nets"
+  puts "eco: [dict size $named] nets named by violations routed again ($restored with their saved guides);\
+    guides cleared on [clear_guides $named] nets"
   lassign [route_pass $pass] violations named
 }
 puts "eco: $violations routing violations left"
