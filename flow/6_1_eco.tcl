@@ -114,10 +114,12 @@ if {$open_nets > 0} { error "eco: $open_nets nets lost their wires" }
 puts "eco: $swapped cells swapped to a faster Vt, every routed net keeps its wires"
 report_slack
 
-# The rest needs new and resized cells and a routing pass: slew and load, setup, then hold. With
-# ECO_REROUTE=0 the stage stops here and leaves what the swaps left to sign-off.
-if {[info exists ::env(ECO_REROUTE)] && !$::env(ECO_REROUTE)} {
-  puts "eco: rerouting ECO off; [electrical_violations] slew and load violations left"
+# The rest needs new and resized cells and routing passes: slew and load, setup, then hold. It
+# runs only with ECO_REROUTE=1, since its routing does not converge yet: on run 14's route its
+# passes left 35 and then 36 router violations (runs 15 and 16). Without it the stage stops
+# here and leaves what the swaps left to sign-off.
+if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
+  puts "eco: no rerouting ECO; [electrical_violations] slew and load violations left"
   save_stage
   exit
 }

@@ -43,6 +43,8 @@ Rows without a record decided nothing new.
    14d  logic depth (frozen)   detail route  -45.0     -4,704      3.1       n/a       0      n/a         14-release.rst
    14e  logic depth (frozen)   eco (Vt)      -23.5     -109        3.1       n/a       0      n/a         14-release.rst
    14f  logic depth (frozen)   final         -23.5     -109        3.3       n/a       0      12,636 um2  14-release.rst
+   15   logic depth (frozen)   eco (route)   2.2       0           5.4       n/a       35     n/a         15-eco-reroute.rst
+   16   logic depth (frozen)   eco (route)   2.2       0           5.4       n/a       36     n/a         15-eco-reroute.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -53,7 +55,11 @@ with every stack SRAM facing east, which cleared the global-route overflow, and 
 whose detailed routing converged (row 12d, extracted) and whose ECO stage ran (row 12e, Vt swaps
 on the extracted routed wires). Run 13 is the flow at commit fd493c2 from an empty build folder,
 stopped at global routing. Run 14 is release 1.0, commit abade71 from an empty build folder
-through ``make signoff`` and sign-off; its final row is the sign-off run's. The global-route rows are before that stage's repairs.
+through ``make signoff`` and sign-off; its final row is the sign-off run's. Runs 15 and 16 run the ECO
+stage's rerouting branch on run 14's route (commits 76b1c35 and 9ba79fa); their timing is the
+resizer's estimate before the reroute, which counts no wire on the new nets, and their DRC
+column the router's violations after the first and the second routing pass. Neither finished
+the stage. The global-route rows are before that stage's repairs.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

@@ -117,15 +117,20 @@ signoff` from an empty build folder (run 14), whose drc, lvs, routing, ir and cl
 
 Open:
 - Setup at SS misses by 23.5 ps on 10 endpoints and 129 pins are over the 320 ps slew limit
-  (run 14, release 1.0), where the ECO stage made threshold-voltage swaps only. The ECO stage now
-  goes on by default (ECO_REROUTE=0 stops it after the swaps): one tie cell for each load, slew
-  and load repair with the scan controls freed, setup and hold repair, and detailed-routing passes
-  on the changed nets and the nets whose global routes cross the changed cells. Its figures come
-  from the next run.
+  (run 14, release 1.0), where the ECO stage made threshold-voltage swaps only. Causes
+  (runs/15-eco-reroute.rst): 95 of the pins are on three leaves of the scan enable to the clock
+  gates' SE pins and 4 on the only tie cell's net, which no repair_design touched (it passes over
+  nets under case analysis and constant nets); the setup paths lose 48 ps to skew between a
+  cloned clock gate's branch and the ungated tree. The ECO stage's rerouting branch
+  (ECO_REROUTE=1) now splits the tie net, repairs slew with the scan controls freed, repairs setup
+  (+2.2 ps on the resizer's estimate) and hold, and routes the changed nets and the nets whose
+  global routes cross the changed cells in passes. On run 14's route (runs 15 and 16) its passes
+  left 35 and then 36 router violations, most in the crowded band between the macro rows, so it
+  stays off by default and its timing after the reroute is not measured.
 - A 20% slew margin in the global-route stage's repair, new in run 14, found 170 slew violations
   there instead of 71 and left setup after that stage at -51.9 ps instead of run 13's -28.5 ps;
   the final setup was still better than run 12's, so the margin stays until a run isolates its
-  effect. That stage passes over the scan enable's nets and the tie net, as the ECO stage did.
+  effect. That stage passes over the scan enable's nets and the tie net.
 - core_clk skew on the final layout is 76.3 ps against the 50 ps aimed at (run 14).
 - The signal wire estimate before routing is 1.39 times short on long nets
   (runs/12-stack-sram-orientation.rst); scaling it was tried and not judged.
