@@ -106,7 +106,10 @@ What is next
 - Repair what the ECO repairs earlier, at global route, where rerouting is cheap: free the scan
   controls around that stage's repair_design (95 of run 14's 129 slew pins) and give each tie
   load its own tie cell. That changes the global-route stage, so it needs a run from that stage
-  (about 2.5 hours to the views).
+  (about 2.5 hours to the views). A first try on run 14's tree (four threads) reached the same
+  -34.5 ps at global route, then repair_tie_fanout stopped with a floating-point exception in
+  the detailed placer's legalCellPos; in the ECO stage, whose session had run no detailed
+  placement either, it did not. Not yet traced.
 - The setup misses come from 48 ps of skew between a cloned clock gate's branch and the ungated
   tree (core_clk skew 76.3 ps against the 50 ps aimed at); balancing the two at the tree would
   serve both.
