@@ -32,9 +32,9 @@ proc footprint {name} {
   regsub {_ASAP7_75t_(L|SL|R)$} $name {} base
   return $base
 }
-set swap_list $build/reports/6_1_vt_swaps.txt
+set swap_list $build/reports/[expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : "6_1_vt_swaps"}].txt
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "vt_swaps"} {
-  extract 6_1_eco_before
+  extract [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "6_1_eco_before"}]
   report_slack
   # The resizer's callbacks need the global router's state
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -55,15 +55,24 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "vt_swaps"} {
   exit
 }
 
-# Extract and pick the threshold-voltage swaps in their own session, then read its parasitics
-file delete $swap_list
-set ::env(ECO_STEP) vt_swaps
-if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/6_1_eco.tcl \
-  << "" 2>@1} log]} { puts $log; error "eco: the Vt swap session failed" }
-unset ::env(ECO_STEP)
-if {![file exists $swap_list]} { puts $log; error "eco: the Vt swap session wrote no list" }
-read_extracted 6_1_eco_before
-report_slack
+# Extract the database that the session reads (INPUT_DB) and pick the threshold-voltage swaps in
+# a session of its own, then read its parasitics here
+proc pick_vt_swaps {spef swaps} {
+  set ::env(ECO_STEP) vt_swaps
+  set ::env(ECO_SPEF) $spef
+  set ::env(ECO_SWAPS) $swaps
+  set list_path $::build/reports/$swaps.txt
+  file delete $list_path
+  set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/6_1_eco.tcl \
+    << "" 2>@1} log]
+  unset ::env(ECO_STEP) ::env(ECO_SPEF) ::env(ECO_SWAPS)
+  if {$failed} { puts $log; error "eco: the Vt swap session failed" }
+  if {![file exists $list_path]} { puts $log; error "eco: the Vt swap session wrote no list" }
+  read_extracted $spef
+  report_slack
+  return $list_path
+}
+set swap_list [pick_vt_swaps 6_1_eco_before 6_1_vt_swaps]
 
 # Worst setup and hold slack over the loaded corners
 proc timing_met {} {
@@ -95,30 +104,32 @@ if {$violations > 1000} {
 }
 
 # Threshold-voltage swaps, picked in their own session and made here
-set swapped 0
-set list_file [open $swap_list]
-foreach line [split [read $list_file] \n] {
-  if {$line eq ""} continue
-  lassign [split $line " "] name was now
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $was} { error "eco: cannot swap $line" }
-  $inst swapMaster [[ord::get_db] findMaster $now]
-  incr swapped
+proc make_vt_swaps {list_path} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set list_file [open $list_path]
+  foreach line [split [read $list_file] \n] {
+    if {$line eq ""} continue
+    lassign [split $line " "] name was now
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $was} { error "eco: cannot swap $line" }
+    $inst swapMaster [[ord::get_db] findMaster $now]
+    incr swapped
+  }
+  close $list_file
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open_nets }
+  }
+  if {$open_nets > 0} { error "eco: $open_nets nets lost their wires" }
+  puts "eco: $swapped cells swapped to a faster Vt, every routed net keeps its wires"
+  report_slack
 }
-close $list_file
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open_nets }
-}
-if {$open_nets > 0} { error "eco: $open_nets nets lost their wires" }
-puts "eco: $swapped cells swapped to a faster Vt, every routed net keeps its wires"
-report_slack
+make_vt_swaps $swap_list
 
-# The rest needs new and resized cells and routing passes: slew and load, setup, then hold. It
-# runs only with ECO_REROUTE=1, since its routing does not converge yet: on run 14's route its
-# passes left 35 and then 36 router violations (runs 15 and 16). Without it the stage stops
-# here and leaves what the swaps left to sign-off.
-if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
+# The rest needs new and resized cells and a new detailed route: slew and load, setup, then hold.
+# ECO_REROUTE=0 stops the stage here and leaves what the swaps left to sign-off.
+if {[info exists ::env(ECO_REROUTE)] && !$::env(ECO_REROUTE)} {
   puts "eco: no rerouting ECO; [electrical_violations] slew and load violations left"
   save_stage
   exit
@@ -217,139 +228,52 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The signal nets whose global routes cross a new, resized or moved cell on M1 or M2 are routed
-# again too, over those routes. Left as they were, their wires can close every access to the
-# cell's pins, and the router moves no net without guides: run 12's rerouting trial stopped at
-# 12 shorts on M2 to M4 that no further iteration removed, and a trial on run 14's route that
-# freed only the nets of the cells abutting a changed one (371) still had 67 violations after
-# six iterations, 36 of them shorts on M2. Clock nets and nets of over 16 pins keep their wires.
-set halo 0
-set bin_size [expr {[$block getDbUnitsPerMicron] * 5}]
-set bins {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  for {set bx [expr {[lindex $area 0] / $bin_size}]} {$bx <= [lindex $area 2] / $bin_size} {incr bx} {
-    for {set by [expr {[lindex $area 1] / $bin_size}]} {$by <= [lindex $area 3] / $bin_size} {incr by} {
-      dict lappend bins $bx,$by $area
-    }
-  }
-}
-set low_layers {M1 M2}
-set neighbours {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched $net] || [$net getSigType] eq "CLOCK"} continue
-  if {[llength [$net getITerms]] > 16} continue
-  set found 0
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni $low_layers} continue
-    set box [$guide getBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] gx0 gy0 gx1 gy1
-    for {set bx [expr {$gx0 / $bin_size}]} {!$found && $bx <= $gx1 / $bin_size} {incr bx} {
-      for {set by [expr {$gy0 / $bin_size}]} {!$found && $by <= $gy1 / $bin_size} {incr by} {
-        if {![dict exists $bins $bx,$by]} continue
-        foreach area [dict get $bins $bx,$by] {
-          lassign $area x0 y0 x1 y1
-          if {$gx1 < $x0 || $gx0 > $x1 || $gy1 < $y0 || $gy0 > $y1} continue
-          set found 1
-          break
-        }
-      }
-    }
-    if {$found} break
-  }
-  if {$found} { dict set neighbours $net 1 }
-}
-foreach net [concat [dict keys $touched] [dict keys $neighbours]] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 set largest 0
 foreach net [dict keys $touched] { set largest [expr {max($largest, [llength [$net getITerms]])}] }
 puts "eco: $added cells added, [llength $changed] new, resized or moved, $rewired rewired;\
-  [dict size $touched] nets on them to route again (the largest with $largest pins),\
-  and [dict size $neighbours] nets whose global routes cross them"
+  [dict size $touched] nets on them (the largest with $largest pins)"
 global_route -end_incremental -allow_congestion
 
-# The detailed router routes every net that has guides, over its existing wires, so the guides
-# of the nets that keep their wires are cleared. With them left, it rerouted the whole die
-# and counted 2.9 million violations in its first pass.
-proc clear_guides {keep} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $keep $net] || [$net isSpecial]} continue
-    if {[llength [$net getGuides]] == 0} continue
-    $net clearGuides
-    incr cleared
-  }
-  return $cleared
-}
-set reroute [dict merge $touched $neighbours]
-
-# The guides of the nets that keep their wires are saved first, for the further passes below
-set saved_guides {}
+# Route the die again from the global routes: every signal and clock net loses its detailed
+# wires and keeps its guides, the touched ones from the incremental global route above. Routing
+# only the touched nets did not converge: with the other nets' wires kept and their guides
+# cleared, the router cannot move them, and on run 14's route two such passes left 35 and 36
+# violations on the same net pairs, 28 of them in the band between the macro rows (runs 15 and
+# 16). The full route of run 14 converged to none in seven iterations.
+set destroyed 0
+set unguided 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $reroute $net]} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    if {$unguided < 5} { puts "eco: [$net getName] has no global route" }
+    incr unguided
   }
-  if {[llength $guides]} { dict set saved_guides $net $guides }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
 }
-puts "eco: guides cleared on [clear_guides $reroute] nets that keep their wires"
-
-# The router's memory grows with its threads: 42 GB at eight on this die, so it runs on six.
-# A pass stops before the router's iterations on stubborn tiles. On run 14's route, with only
-# the abutting cells' nets freed, the first seven iterations went 11,412, 681, 340, 92, 68, 67
-# and 67 violations, most of them shorts on M2 against nets that kept their wires; the next, on
-# stubborn tiles, took 17 minutes and 46.7 GB for 32 left, and the one after it no fewer. So
-# the nets that the violations name get their saved guides back, lose their wires and are
-# routed again in a further pass, three times at most. New global routes for them from the
-# incremental global router, asked for by connecting a pin again, came back empty after a
-# detailed-routing pass.
-proc route_pass {pass} {
-  set report_path $::build/reports/6_1_eco_drc.rpt
-  set_thread_count $::eco_route_threads
-  detailed_route -output_drc $report_path -verbose 1 -droute_end_iter 6
-  set_thread_count $::env(THREADS)
-  set report [open $report_path]
-  set text [read $report]
+if {$unguided > 0} { error "eco: $unguided nets have no global route" }
+puts "eco: detailed wires taken off $destroyed nets, every net keeps its global route"
+set_thread_count $eco_route_threads
+detailed_route -output_drc $build/reports/6_1_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_thread_count $::env(THREADS)
+check_antennas -report_file $build/reports/6_1_eco_antennas.txt
+set violations 0
+if {[file exists $build/reports/6_1_eco_drc.rpt]} {
+  set report [open $build/reports/6_1_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
   close $report
-  set violations [regexp -all -line {^violation type} $text]
-  puts "eco: routing pass $pass, $violations routing violations left"
-  set named {}
-  foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set named $net 1 }
-  }
-  return [list $violations $named]
-}
-lassign [route_pass 1] violations named
-for {set pass 2} {$violations > 0 && [dict size $named] > 0 && $pass <= 4} {incr pass} {
-  set restored 0
-  foreach net [dict keys $named] {
-    if {[llength [$net getGuides]] == 0 && [dict exists $saved_guides $net]} {
-      foreach guide [dict get $saved_guides $net] {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-      }
-      incr restored
-    }
-    if {[llength [$net getGuides]] == 0} {
-      puts "eco: [$net getName] has no guides and keeps its wires"
-      dict unset named $net
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: [dict size $named] nets named by violations routed again ($restored with their saved guides);\
-    guides cleared on [clear_guides $named] nets"
-  lassign [route_pass $pass] violations named
 }
 puts "eco: $violations routing violations left"
 save_stage
-extract 6_1_eco_after
-report_slack
+
+# Extract the new route, and swap Vt again where setup misses on its wires
+set ::env(INPUT_DB) $build/$::env(STAGE).odb
+set swap_list [pick_vt_swaps 6_1_eco_after 6_1_vt_swaps_after]
 puts "eco: [electrical_violations] slew and load violations left on the rerouted wires"
+if {![timing_met]} {
+  make_vt_swaps $swap_list
+  save_stage
+}
