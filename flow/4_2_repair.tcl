@@ -170,6 +170,21 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_slack
 
+# One tie cell for each load, beside it. repair_design passes over constant nets, and run 14's
+# only tie cell drove 16 flip-flop inputs over 361 um, up to 0.76 ns of slew at SS. The tie
+# repair places its cells with the detailed placer, which must have run in the session: without
+# that it stopped on a division by zero (SIGFPE in the placer's legal-position search).
+detailed_placement
+set ties {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIEHI* $master]} { dict set ties $master/H 1 }
+  if {[string match TIELO* $master]} { dict set ties $master/L 1 }
+}
+foreach port [dict keys $ties] { repair_tie_fanout -separation 0.5 -max_fanout 1 $port }
+puts "repair: tie cells split for [dict size $ties] tie outputs"
+estimate_parasitics -placement
+
 # Repair setup at both corners, with margin for routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 report_slack

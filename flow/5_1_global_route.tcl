@@ -38,7 +38,15 @@ puts "route: global routing done at [expr {[clock seconds] - $stage_start}] s"
 # margins allow for the extracted wires: on run 12's route, nets of 5 fF and more had 1.39 times
 # the placement estimate's capacitance, and about 120 pins outside the clock gates' enables
 # ended over the 320 ps slew limit, by up to 0.65 ns.
-repair_design -slew_margin 20 -cap_margin 20
+# repair_design passes over nets under case analysis, so the scan controls are freed for it: in
+# run 14 the scan enable's leaves to the clock gates' SE pins (up to 80 loads on one buffer over
+# 132 um) were 95 of the 129 pins over the slew limit at SS at sign-off.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
@@ -48,6 +56,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 -max_iterations 500
 report_slack
 puts "route: setup repaired at [expr {[clock seconds] - $stage_start}] s"
+
+# Slew and load again, over the setup repair's new buffers and moved cells, which the first pass
+# did not see. In run 14, 30 of the 129 pins over the limit at sign-off were on logic nets (an
+# AO21x1 with eight loads over 60 um, single-load buffers over 124 um).
+repair_electrical
 
 # Legalize and reroute. Hold is repaired after the tree and again on the extracted routed
 # wires, not here: in run 10, 849 hold buffers placed at this stage took 273 ps of setup.

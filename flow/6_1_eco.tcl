@@ -128,8 +128,11 @@ proc make_vt_swaps {list_path} {
 make_vt_swaps $swap_list
 
 # The rest needs new and resized cells and a new detailed route: slew and load, setup, then hold.
-# ECO_REROUTE=0 stops the stage here and leaves what the swaps left to sign-off.
-if {[info exists ::env(ECO_REROUTE)] && !$::env(ECO_REROUTE)} {
+# It runs only with ECO_REROUTE=1. On run 14's route it took the pins over the slew limit at SS
+# from 129 to 17 and kept hold, but the new route cost the setup that the repairs had gained:
+# -32.6 ps at sign-off against the swaps' -23.5 ps (run 17). Without it the stage stops here and
+# leaves what the swaps left to sign-off.
+if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
   puts "eco: no rerouting ECO; [electrical_violations] slew and load violations left"
   save_stage
   exit
@@ -148,15 +151,7 @@ foreach inst [$block getInsts] {
   dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
 }
 
-# One tie cell for each load. repair_design passes over constant nets, and run 14's only tie
-# cell drove 16 flip-flop inputs over 361 um, up to 0.76 ns of slew at SS.
-set ties {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match TIEHI* $master]} { dict set ties $master/H 1 }
-  if {[string match TIELO* $master]} { dict set ties $master/L 1 }
-}
-foreach port [dict keys $ties] { repair_tie_fanout -separation 0.5 -max_fanout 1 $port }
+# Tie nets are split after the tree, in the repair stage, one tie cell a load.
 
 # Slew and load. The nets under case analysis are freed for it, since repair_design passes over
 # them: in run 14 the scan enable's leaves to the clock gates' SE pins (up to 80 loads on one
