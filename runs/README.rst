@@ -45,6 +45,13 @@ Rows without a record decided nothing new.
    14f  logic depth (frozen)   final         -23.5     -109        3.3       n/a       0      12,636 um2  14-release.rst
    15   logic depth (frozen)   eco (route)   2.2       0           5.4       n/a       35     n/a         15-eco-reroute.rst
    16   logic depth (frozen)   eco (route)   2.2       0           5.4       n/a       36     n/a         15-eco-reroute.rst
+   17   logic depth (frozen)   eco (route)   -32.6     -261        4.4       n/a       0      n/a         17-full-reroute-eco.rst
+   17b  logic depth (frozen)   final         -32.6     -261        4.4       n/a       0      12,649 um2  17-full-reroute-eco.rst
+   18   logic depth (frozen)   cts+repair    -14.8     -146        14.9      n/a       n/a    n/a         18-global-route-repairs.rst
+   18b  logic depth (frozen)   global route  -33.8     -2,929      7.2       0         n/a    n/a         18-global-route-repairs.rst
+   18c  logic depth (frozen)   detail route  -62.3     -5,143      -12.3     n/a       0      n/a         18-global-route-repairs.rst
+   18d  logic depth (frozen)   eco (Vt)      -24.1     -233        -12.3     n/a       0      n/a         18-global-route-repairs.rst
+   18e  logic depth (frozen)   final         -24.1     -233        -12.3     n/a       0      12,634 um2  18-global-route-repairs.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -59,7 +66,11 @@ through ``make signoff`` and sign-off; its final row is the sign-off run's. Runs
 stage's rerouting branch on run 14's route (commits 76b1c35 and 9ba79fa); their timing is the
 resizer's estimate before the reroute, which counts no wire on the new nets, and their DRC
 column the router's violations after the first and the second routing pass. Neither finished
-the stage. The global-route rows are before that stage's repairs.
+the stage. Run 17 is commit 3310b10 on run 14's build folder: the ECO stage routes the whole die
+again after its repairs; its eco row is after the second Vt swaps on the new route, and its
+final row the sign-off run's. Run 18 is commit 716c132, the tie and slew repairs moved into the
+flow, from run 14's tree (stage 4_1) with stages run by hand at four threads (six for detailed
+routing). The global-route rows are before that stage's repairs.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.
