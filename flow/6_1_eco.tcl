@@ -125,7 +125,358 @@ proc make_vt_swaps {list_path} {
   puts "eco: $swapped cells swapped to a faster Vt, every routed net keeps its wires"
   report_slack
 }
+# Swaps the resizer does not make, made here by swapMaster too and written to a report: scan
+# flops one Vt faster at both ends of the paths that miss setup (the tools' don't-use list holds
+# SDF*, so the resizer never picks a flop), then cells one Vt slower on the paths that miss hold,
+# then the drivers of the pins over the slew limit one Vt faster. On run 18's route, the scan
+# flops at the ends of its 23 failing setup paths went from -24.1 to -1.5 ps once SLVT, and RVT
+# start flops took the worst hold miss at FF from -12.3 to -4.6 ps. A swap stays only if it
+# improves what it is for and leaves the other check no worse than it was or than its margin.
+set eco_hold_margin 5.0
+set eco_setup_margin 10.0
+# The master one Vt faster (R, L, SL) or slower, with Liberty loaded, or ""
+proc vt_step {inst direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} [[$inst getMaster] getName] -> base vt]} { return "" }
+  set index [expr {[lsearch {R L SL} $vt] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index > 2} { return "" }
+  set name $base[lindex {R L SL} $index]
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || [llength [get_lib_cells -quiet */$name]] == 0} { return "" }
+  return $master
+}
+
+# The worst setup (max) or hold (min) slack over a cell's signal pins, at every loaded corner
+proc cell_slack {inst kind} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slack_$kind]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Swap and keep the swap only if the given check holds afterwards
+proc try_swap {inst master reason condition} {
+  set was [$inst getMaster]
+  set setup [cell_slack $inst max]
+  set hold [cell_slack $inst min]
+  $inst swapMaster $master
+  set setup_after [cell_slack $inst max]
+  set hold_after [cell_slack $inst min]
+  if {![expr $condition]} {
+    $inst swapMaster $was
+    return 0
+  }
+  puts $::eco_swaps "[$inst getName] [$was getName] [$master getName] $reason"
+  return 1
+}
+
+# The cell of a path's start or end pin, or "" for a port
+proc path_cell {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  expr {$cell eq "" ? "" : [sta::sta_to_db_inst $cell]}
+}
+
+# Setup that the flops leave: the clock buffers between a failing path's start flop and its clock
+# gate one Vt faster, so that the flop launches earlier, and the leaf buffer of its end flop one
+# Vt slower, so that the flop captures later; for hold, after the cells below, the other way
+# round. Each swap moves every sink below that buffer, so it stays only if the worst slack that
+# it is for rises, the total negative setup slack does not grow, and the other worst slack stays
+# at or above its margin, or no worse than before.
+proc clock_buffers {pin} {
+  # The buffers on a flop's clock path, nearest first, up to a clock gate or the port
+  set buffers {}
+  set net [[[path_cell $pin] findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+proc gate_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+proc design_slack {} {
+  list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]
+}
+# One round: for setup the launch side one Vt faster and the capture side slower, for hold the
+# other way round; the paths are those under 0 (setup) or under the hold margin
+proc clock_round {kind} {
+  set faster [expr {$kind eq "setup" ? "faster" : "slower"}]
+  set slower [expr {$kind eq "setup" ? "slower" : "faster"}]
+  set candidates {}
+  set paths [expr {$kind eq "setup" ?
+    [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] :
+    [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $::eco_hold_margin]}]
+  foreach path $paths {
+    set start [path_cell [get_property $path startpoint]]
+    set end [path_cell [get_property $path endpoint]]
+    if {$start ne "" && [string match SDFH* [[$start getMaster] getName]]} {
+      # Only below a clock gate: the gate's own subtree
+      set buffers [clock_buffers [get_property $path startpoint]]
+      if {[llength $buffers] && [gate_driven [[[lindex $buffers end] findITerm A] getNet]]} {
+        foreach buffer $buffers { lappend candidates [list $buffer $faster] }
+      }
+    }
+    if {$end ne "" && [string match SDFH* [[$end getMaster] getName]]} {
+      set buffers [clock_buffers [get_property $path endpoint]]
+      if {[llength $buffers]} { lappend candidates [list [lindex $buffers 0] $slower] }
+    }
+  }
+  set made 0
+  foreach candidate [lsort -unique $candidates] {
+    lassign $candidate inst direction
+    set master [vt_step $inst $direction]
+    if {$master eq ""} continue
+    set was [$inst getMaster]
+    lassign [design_slack] wns tns hold
+    $inst swapMaster $master
+    lassign [design_slack] wns_after tns_after hold_after
+    if {$kind eq "setup"} {
+      set keep [expr {$wns_after > $wns && $tns_after >= $tns && $hold_after >= min($hold, $::eco_hold_margin)}]
+    } else {
+      set keep [expr {$hold_after > $hold && $tns_after >= $tns && $wns_after >= min($wns, $::eco_setup_margin)}]
+    }
+    if {$keep} {
+      puts $::eco_swaps "[$inst getName] [$was getName] [$master getName] $kind (clock)"
+      incr made
+    } else {
+      $inst swapMaster $was
+    }
+  }
+  return $made
+}
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\))} $text]]
+  if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} { error "eco: no slew violator read from the report" }
+  return $pins
+}
+# The swaps, written to the swap report
+proc swap_passes {} {
+  set ::eco_swaps [open $::build/reports/6_1_eco_swaps.txt a]
+  # Setup: flops one Vt faster. The swap must improve the flop's own worst setup slack and keep its
+  # hold slack at or above the margin, or no worse than before.
+  set flop_swaps 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set flops {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set inst [path_cell $pin]
+        if {$inst ne "" && [string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+      }
+    }
+    set made 0
+    foreach inst [lsort -unique $flops] {
+      set master [vt_step $inst faster]
+      if {$master eq ""} continue
+      incr made [try_swap $inst $master setup {$setup_after > $setup && $hold_after >= min($hold, $::eco_hold_margin)}]
+    }
+    incr flop_swaps $made
+    puts "eco: setup round $round, $made flops one Vt faster"
+    if {!$made} break
+  }
+  report_slack
+
+  set clock_swaps 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set made [clock_round setup]
+    incr clock_swaps $made
+    puts "eco: setup clock round $round, $made clock buffers swapped"
+    if {!$made} break
+  }
+  report_slack
+
+  # Hold: along each path that misses hold by the margin, its start flop, its cells and its end flop
+  # one Vt slower, until the path meets the margin. A swap must leave the cell's worst setup slack at or
+  # above the setup margin, or no worse than before.
+  set hold_swaps 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $::eco_hold_margin] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set inst [path_cell [get_property $point pin]]
+        if {$inst ne "" && [lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+      }
+      lappend misses [list [get_full_name [get_property $path endpoint]] $cells]
+    }
+    set made 0
+    foreach miss $misses {
+      lassign $miss endpoint cells
+      foreach inst $cells {
+        if {[get_property [sta::find_pin $endpoint] slack_min] >= $::eco_hold_margin} break
+        set master [vt_step $inst slower]
+        if {$master eq ""} continue
+        incr made [try_swap $inst $master hold {$hold_after > $hold && $setup_after >= min($setup, $::eco_setup_margin)}]
+      }
+    }
+    incr hold_swaps $made
+    puts "eco: hold round $round, [llength $misses] paths under the margin, $made cells one Vt slower"
+    if {!$made} break
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set made [clock_round hold]
+    incr clock_swaps $made
+    puts "eco: hold clock round $round, $made clock buffers swapped"
+    if {!$made} break
+  }
+  report_slack
+
+  # Slew: the driver of each pin over the limit one Vt faster, if its hold stays at or above the
+  # margin, or no worse than before
+  set slew_swaps 0
+  foreach name [slew_violators] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [sta::find_pin $name]] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [path_cell $driver]
+    if {$inst eq ""} continue
+    set master [vt_step $inst faster]
+    if {$master eq ""} continue
+    incr slew_swaps [try_swap $inst $master slew {$hold_after >= min($hold, $::eco_hold_margin)}]
+  }
+  close $::eco_swaps
+  puts "eco: $flop_swaps flops faster for setup, $hold_swaps cells slower for hold, $clock_swaps clock buffers swapped,\
+    $slew_swaps drivers faster for slew; [electrical_violations] slew and load violations left"
+  report_slack
+}
+set report [open $build/reports/6_1_eco_swaps.txt w]
+puts $report "# instance, master before, master after, reason (written by flow/6_1_eco.tcl)"
+close $report
+
+# Pins over the slew limit that sit at the far end of a long wire, which no Vt of the driver
+# mends: on run 18's route, _078686_/B had 0.350 ns at SS, 73 um from its BUFx6f, and 0.318 ns
+# with a BUFx24 in its place. With ECO_PATCH=1 each such net gets a buffer halfway between its
+# driver and those pins, which then drives them, before any swap. Only the new buffers are
+# placed, the other cells held, and only the changed nets lose their wires; a pin that the
+# router then finds without access point has its net's wires taken off too, and the route runs
+# again, up to three times. It is off by default: on run 18's route the router's first pass
+# stopped on such a pin (DRT-1231, on a scan-enable net), and the second went from 75 violations
+# to 17 in four iterations and kept 17 up to its last (the 60th), all shorts and end-of-line
+# keep-outs between the two patched nets and wires that it kept.
+proc db_pin {pin} {
+  [sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]
+}
+set patch_pins {}
+foreach name [slew_violators] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [sta::find_pin $name]] -filter "direction==output"]
+  if {[llength $driver] != 1 || [path_cell $driver] eq ""} continue
+  set inst [path_cell $driver]
+  set was [$inst getMaster]
+  while {[set master [vt_step $inst faster]] ne ""} { $inst swapMaster $master }
+  if {[lsearch -exact [slew_violators] $name] >= 0} { lappend patch_pins $name }
+  $inst swapMaster $was
+}
+puts "eco: [llength $patch_pins] pins over the slew limit with the driver at its fastest Vt"
+proc route_patch {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set_thread_count $::eco_route_threads
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $::build/reports/6_1_eco_patch_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    set_thread_count $::env(THREADS)
+    puts $text
+    if {!$failed} { return }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} { error "eco: detailed route of the patch failed: $message" }
+    foreach {- name} $pins {
+      set slash [string last / $name]
+      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "eco: no instance for $name" }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "eco: route attempt $attempt stopped at $name, wires of [$net getName] taken off"
+    }
+  }
+  error "eco: detailed route of the patch stopped on pins without access point three times"
+}
+if {[llength $patch_pins] && [info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH)} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  set by_net {}
+  foreach name $patch_pins {
+    set iterm [db_pin [sta::find_pin $name]]
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  set index 0
+  set changed_nets {}
+  set new_buffers {}
+  dict for {net_name iterms} $by_net {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "eco: no driver on $net_name" }
+    lassign [$driver getAvgXY] - dx dy
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set x [expr {($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0}]
+    set y [expr {($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0}]
+    set loads [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net_name -load_pins $loads \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    puts [format "eco: %s: buffer eco_slew_%d at (%.1f, %.1f) um for %s" $net_name $index \
+      [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]] [join $loads {, }]]
+    # insert_buffer may add a number to the names that it is given: find the new net and buffer
+    # from a load
+    set new_net [[lindex $iterms 0] getNet]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set new_buffers [$iterm getInst] 1 }
+    }
+    lappend changed_nets $net $new_net
+    incr index
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_buffers $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  if {[dict size $new_buffers] != $index} { error "eco: [dict size $new_buffers] new buffers found for $index nets" }
+  global_route -end_incremental -allow_congestion
+  route_patch $changed_nets
+  check_antennas -report_file $build/reports/6_1_eco_patch_antennas.txt
+  set violations 0
+  if {[file exists $build/reports/6_1_eco_patch_drc.rpt]} {
+    set report [open $build/reports/6_1_eco_patch_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  if {$violations > 0} { error "eco: $violations routing violations left by the patch" }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+  }
+  if {$unrouted > 0} { error "eco: $unrouted nets without wires after the patch" }
+  puts "eco: patch routed with no violation, every net routed"
+  save_stage
+
+  # Extract the patched route and pick the resizer's swaps on it
+  set ::env(INPUT_DB) $build/$::env(STAGE).odb
+  set swap_list [pick_vt_swaps 6_1_eco_patched 6_1_vt_swaps_patched]
+}
 make_vt_swaps $swap_list
+swap_passes
 
 # The rest needs new and resized cells and a new detailed route: slew and load, setup, then hold.
 # It runs only with ECO_REROUTE=1. On run 14's route it took the pins over the slew limit at SS
