@@ -52,6 +52,8 @@ Rows without a record decided nothing new.
    18c  logic depth (frozen)   detail route  -62.3     -5,143      -12.3     n/a       0      n/a         18-global-route-repairs.rst
    18d  logic depth (frozen)   eco (Vt)      -24.1     -233        -12.3     n/a       0      n/a         18-global-route-repairs.rst
    18e  logic depth (frozen)   final         -24.1     -233        -12.3     n/a       0      12,634 um2  18-global-route-repairs.rst
+   19   logic depth (frozen)   eco (Vt)      1.3       0           2.3       n/a       0      n/a         19-eco-swaps.rst
+   19b  logic depth (frozen)   final         1.3       0           2.3       n/a       0      12,634 um2  19-eco-swaps.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -70,7 +72,10 @@ the stage. Run 17 is commit 3310b10 on run 14's build folder: the ECO stage rout
 again after its repairs; its eco row is after the second Vt swaps on the new route, and its
 final row the sign-off run's. Run 18 is commit 716c132, the tie and slew repairs moved into the
 flow, from run 14's tree (stage 4_1) with stages run by hand at four threads (six for detailed
-routing). The global-route rows are before that stage's repairs.
+routing). The global-route rows are before that stage's repairs. Run 19 is commit bf35c6c on
+run 18's build folder (``make signoff`` ran the ECO stage and what follows): its ECO stage swaps
+flip-flops, cells on hold paths and clock buffers between Vt flavours after the resizer's
+swaps; both its rows give the hold figure at FF.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

@@ -22,8 +22,9 @@ Release 1.0 is commit abade71, built by run 14 from a fresh clone and an empty b
 (runs/14-release.rst). It is not signed off: setup at SS misses by 23.5 ps on 10 endpoints, and
 129 pins are over the slew limit at SS. Every other check of `signoff run signoff/smu.toml`
 passes or has nothing to judge, and so do the project's own checks. Every figure in the next two
-sections is run 14's. The flow has changed since (commit 716c132); runs 17 and 18 after the
-release are in runs/ and in the Status section's open items.
+sections is run 14's. The flow has changed since (commits 716c132 and bf35c6c); runs 17 to 19
+after the release are in runs/ and in the Status section's open items. In run 19 every setup and
+hold check passes at every corner in both modes, and one pin stays over the slew limit.
 
 ## Targets and results
 
@@ -117,34 +118,41 @@ views and reports (section Hand-off), the integration notes, and release 1.0 bui
 signoff` from an empty build folder (run 14), whose drc, lvs, routing, ir and clocks checks pass.
 
 Open:
-- Setup at SS misses by 23.5 ps on 10 endpoints and 129 pins are over the 320 ps slew limit in
-  release 1.0 (run 14), where the ECO stage made threshold-voltage swaps only. Causes
-  (runs/15-eco-reroute.rst, runs/17-full-reroute-eco.rst): 95 of the pins were on three leaves of
-  the scan enable to the clock gates' SE pins and 4 on the only tie cell's net, which no
-  repair_design touched (it passes over nets under case analysis and constant nets). The setup
-  paths, one copy of `u_linear_layer.partial_held[1]` into lane 0's operand registers, about
-  130 um apart, have +46.9 ps of slack without the 5% derates (run 17's layout): the derates take
-  about 40 ps on the data path and 40 ps on the two clock branches, which share only the clock
-  port, since the tree builder puts the clock gates and the ungated registers on trees of their
-  own; the skew before the derates is 8 ps.
-- The ECO stage's rerouting branch (ECO_REROUTE=1) now routes the whole die again after its
+- Run 19 (runs/19-eco-swaps.rst; commit bf35c6c on run 18's build folder, `make signoff`
+  running the ECO stage and what follows): setup and hold pass at every corner in both modes
+  (setup at SS +1.3 ps, hold at FF +2.3 ps), and one pin is over the 320 ps slew limit at every
+  corner, `_078686_/B` (0.350 ns at SS), the far load of `u_linear_layer.partial_held[9]`'s
+  fanout buffer, 73 um from it; no size of that driver mends it. The sign-off run ended SIGNOFF
+  FAIL: slack failed only on its pending row, which nothing failed under any more and which is
+  now removed, and electrical is open. The ECO stage now swaps the scan flops at both ends of
+  failing setup paths to SLVT (the flow's don't-use list keeps every resizer pass off them), the
+  start flops and cells of hold paths one Vt slower, and clock buffers of the gated subtrees and
+  leaves either way where that helps setup or hold without costing the other; its buffer patch
+  for the slew pin (ECO_PATCH=1) left 17 router violations and is off.
+- Run 19 is not a release: its stages up to detailed routing are run 18's, with 4_2 and 5_1 run
+  by hand at four threads and 5_2 at six, so `make signoff` from an empty build folder has not
+  yet shown its figures.
+- Causes behind run 19's changes: in release 1.0 (run 14) setup at SS missed by 23.5 ps on 10
+  endpoints and 129 pins were over the slew limit; 95 of the pins were on three leaves of the
+  scan enable to the clock gates' SE pins and 4 on the only tie cell's net, which no
+  repair_design touched (runs/15-eco-reroute.rst). The setup paths, one copy of
+  `u_linear_layer.partial_held[1]` into lane 0's operand registers, have +46.9 ps of slack
+  without the 5% derates (run 17's layout): the derates take about 40 ps on the data path and 40
+  ps on the two clock branches, which share only the clock port.
+- The ECO stage's rerouting branch (ECO_REROUTE=1) routes the whole die again after its
   repairs. On run 14's route it converged to no violation and took the slew pins at SS to 17, but
   ended setup at -32.6 ps (run 17), so it is off by default.
 - Since commit 716c132 the flow splits the tie net after the tree and repairs slew at global
-  route with the scan controls freed, and again after that stage's setup repair. Run 18
-  (runs/18-global-route-repairs.rst; run 14's tree, the stages from 4_2 to 5_2 run by hand at
-  four and six threads, then `make signoff`): 3 pins over the slew limit at SS, 1 at TT and FF,
-  the worst 0.350 ns on one net of a register's fanout buffer; setup at SS -24.1 ps on 23
-  endpoints; hold missed at FF by 12.3 ps on 32 endpoints and at TT by 5.4 ps, in both modes.
-  The hold misses come from the global-route stage's setup repair (467 Vt swaps there) and
-  nothing repairs hold after it without the rerouting ECO; a trial of hold repair at the end of
-  that stage cost 52 ps of setup.
+  route with the scan controls freed, and again after that stage's setup repair. In run 18
+  (runs/18-global-route-repairs.rst) that left 3 slew pins at SS, and the global-route stage's
+  setup repair (467 Vt swaps) took hold at FF to -12.3 ps at sign-off; run 19's ECO swaps closed
+  that hold miss.
 - A 20% slew margin in the global-route stage's repair, new in run 14, found 170 slew violations
   there instead of 71 and left setup after that stage at -51.9 ps instead of run 13's -28.5 ps;
   the final setup was still better than run 12's, so the margin stays until a run isolates its
   effect.
 - core_clk skew on the final layout is 76.3 ps against the 50 ps aimed at (run 14; 71.7 ps in
-  run 17).
+  run 17, 87.1 ps in runs 18 and 19).
 - The signal wire estimate before routing is 1.39 times short on long nets
   (runs/12-stack-sram-orientation.rst); scaling it was tried and not judged.
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
