@@ -68,6 +68,26 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# Slew and load once more on the rerouted wires, until they show no pin over the limit. The
+# repair judges its new and moved nets on estimates made before they are routed: on run 18's
+# global route one branch of 73 um, from a fanout buffer to its far load, read 375 ps against
+# the 320 ps limit after the last reroute, and 0.350 ns at SS at sign-off (run 19), where only a
+# buffer on the wire could mend it. On that database one round inserted 2 buffers and left none.
+for {set round 1} {1} {incr round} {
+  set over [sta::max_slew_violation_count]
+  puts "route: $over pins over the slew limit on the rerouted wires, round $round"
+  if {$over == 0} break
+  if {$round > 3} {
+    puts "route: slew repair stopped after three rounds with $over pins over the limit"
+    break
+  }
+  repair_electrical
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_slew_$round.rpt
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 check_constraints
 report_slack
