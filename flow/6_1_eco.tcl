@@ -264,10 +264,9 @@ proc slew_violators {} {
   return $pins
 }
 # The swaps, written to the swap report
-proc swap_passes {} {
-  set ::eco_swaps [open $::build/reports/6_1_eco_swaps.txt a]
-  # Setup: flops one Vt faster. The swap must improve the flop's own worst setup slack and keep its
-  # hold slack at or above the margin, or no worse than before.
+# Setup: flops one Vt faster. The swap must improve the flop's own worst setup slack and keep its
+# hold slack at or above the margin, or no worse than before. Returns the swaps made.
+proc flop_rounds {} {
   set flop_swaps 0
   for {set round 1} {$round <= 4} {incr round} {
     set flops {}
@@ -287,20 +286,12 @@ proc swap_passes {} {
     puts "eco: setup round $round, $made flops one Vt faster"
     if {!$made} break
   }
-  report_slack
-
-  set clock_swaps 0
-  for {set round 1} {$round <= 3} {incr round} {
-    set made [clock_round setup]
-    incr clock_swaps $made
-    puts "eco: setup clock round $round, $made clock buffers swapped"
-    if {!$made} break
-  }
-  report_slack
-
-  # Hold: along each path that misses hold by the margin, its start flop, its cells and its end flop
-  # one Vt slower, until the path meets the margin. A swap must leave the cell's worst setup slack at or
-  # above the setup margin, or no worse than before.
+  return $flop_swaps
+}
+# Hold: along each path that misses hold by the margin, its start flop, its cells and its end flop
+# one Vt slower, until the path meets the margin. A swap must leave the cell's worst setup slack at
+# or above the setup margin, or no worse than before. Returns the swaps made.
+proc hold_rounds {} {
   set hold_swaps 0
   for {set round 1} {$round <= 6} {incr round} {
     set misses {}
@@ -326,13 +317,47 @@ proc swap_passes {} {
     puts "eco: hold round $round, [llength $misses] paths under the margin, $made cells one Vt slower"
     if {!$made} break
   }
-  for {set round 1} {$round <= 3} {incr round} {
-    set made [clock_round hold]
+  return $hold_swaps
+}
+# Clock rounds of one kind until one makes no swap, at most six. Returns the swaps made.
+proc clock_rounds {kind} {
+  set clock_swaps 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set made [clock_round $kind]
     incr clock_swaps $made
-    puts "eco: hold clock round $round, $made clock buffers swapped"
+    puts "eco: $kind clock round $round, $made clock buffers swapped"
     if {!$made} break
   }
-  report_slack
+  return $clock_swaps
+}
+# The swaps, written to the swap report. The cell and clock rounds of each kind run again, up to
+# three passes, while a pass makes a swap and the worst slack of that kind is under the margin:
+# a clock swap moves whole subtrees and so opens paths to cell swaps, and on run 18's route the
+# third hold clock round still made swaps.
+proc swap_passes {} {
+  set ::eco_swaps [open $::build/reports/6_1_eco_swaps.txt a]
+  set flop_swaps 0
+  set clock_swaps 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set flops [flop_rounds]
+    set clocks [clock_rounds setup]
+    incr flop_swaps $flops
+    incr clock_swaps $clocks
+    puts "eco: setup pass $pass, $flops flops and $clocks clock buffers swapped"
+    report_slack
+    if {$flops + $clocks == 0 || [sta::worst_slack -max] >= $::eco_setup_margin} break
+  }
+
+  set hold_swaps 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set cells [hold_rounds]
+    set clocks [clock_rounds hold]
+    incr hold_swaps $cells
+    incr clock_swaps $clocks
+    puts "eco: hold pass $pass, $cells cells and $clocks clock buffers swapped"
+    report_slack
+    if {$cells + $clocks == 0 || [sta::worst_slack -min] >= $::eco_hold_margin} break
+  }
 
   # Slew: the driver of each pin over the limit one Vt faster, if its hold stays at or above the
   # margin, or no worse than before
