@@ -327,7 +327,7 @@ western half and back south along its eastern half. Chain 15 holds every ``hclk`
 those of the configuration block. The stages of each synchronizer stay together and in order.
 
 ==================================  ========  ==========
-Chains (release 1.0)                Clock     Flops each
+Chains (releases 1.0 and 1.1)       Clock     Flops each
 ==================================  ========  ==========
 0, 2, 4, 5, 7, 10 and 12            core_clk  653
 1, 3, 8, 9, 11, 13 and 14           core_clk  652
@@ -339,7 +339,7 @@ After the clock tree is built each chain is reordered so that flops on one clock
 other, which avoids hold misses between neighbours on different leaves. The reordering keeps every
 flop on its chain. The clock-tree stage's copies of the registers that drive the clock gates'
 enables join the chain behind their register, so a chain can grow by a flop or two after
-stitching; the lengths above are those of release 1.0's netlist. ASAP7 scan flops have only an inverted
+stitching; the lengths above are those of the netlists of releases 1.0 and 1.1. ASAP7 scan flops have only an inverted
 output (QN), and each flop passes its bit on from it, so a chain of odd length delivers its input
 inverted at ``scan_out`` (chains 0, 2, 4, 5, 7, 10, 12 and 15 above) and one of even length
 does not. The
@@ -395,19 +395,15 @@ and the cloning report (``build/flow/reports/cloning.txt``) on the final layout.
 Known limitations
 -----------------
 
-The block is not signed off. The views of release 1.0 are written from run 14's final layout,
-and every check that it misses stands in ``signoff/pending`` with its figure. The figures are in
-the README, sections Release 1.0 and Targets and results, and in the release notes.
+The views of release 1.1 are written from run 20's final layout, which the whole sign-off run
+passed (SIGNOFF PASS) with nothing pending. The figures are in the README, sections Release 1.1
+and Targets and results, and in the release notes.
 
-* Timing is not met at SS. Setup misses by 23.5 ps on 10 endpoints, all from one copy of
-  ``u_linear_layer.partial_held[1]`` into lane 0's operand registers, so your own timing of the
-  block at SS will show those misses. TT and FF meet setup, and hold is met at every corner in
-  both modes (3.3 ps at FF at the least).
-* 129 pins are over the 320 ps slew limit at SS (91 at TT, 87 at FF), the worst 0.76 ns, chiefly
-  register data inputs in the lanes and the linear layer and test-enable pins of cloned clock
-  gates. No repair has yet run on the routed wires beyond threshold-voltage swaps.
-* ``core_clk`` skew over the block's registers and SRAM clock pins is 76.3 ps at SS, above the
-  50 ps that the project aims at. The port registers are within 25.2 ps of the mean arrival,
+* The margins are thin: setup at SS +2.1 ps, hold at FF +3.9 ps, and the worst slew at SS 0.7 ps
+  under the 320 ps limit. Your own timing of the block, with another extraction or another
+  clock at its port, can land on either side of zero at those endpoints.
+* ``core_clk`` skew over the block's registers and SRAM clock pins is 85.5 ps at SS, above the
+  50 ps that the project aims at. The port registers are within 22.2 ps of the mean arrival,
   inside the 45.5 ps that the port budgets allow for.
 * The DRC check ran on 89 of the die's 442 windows, drawn by the sign-off command; the others were
   not checked.

@@ -1,6 +1,96 @@
 BAGPIPE-SMU release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 2e5a235, built by run 20 from a fresh clone and an empty build folder.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran the flow from synthesis to GDS and the
+hand-off views, the whole ``signoff run signoff/smu.toml``, the own checks, the two hand-off
+reports and the manifest, in 3 hours 24 minutes. The clone started at commit 14e2caa, and three
+commits reached it during the run, each before the first stage that reads what it changes, so
+every stage ran the files of 2e5a235 (runs/20-release.rst). The sign-off run ended SIGNOFF PASS
+with 28 checks passed and the pending list empty; its figures are runs/signoff.csv, committed as
+6238fad. The release bars, ``signoff run signoff/smu.toml --release`` (``make release``), ran
+on the same build folder with the checkout at 6238fad and ended SIGNOFF PASS with 29 checks
+passed, record among them: every figure equalled runs/signoff.csv. The record of the run is runs/20-release.rst, with excerpts of its reports
+in runs/20-excerpts.txt.
+
+The RTL is release 1.0's. The flow changed between the releases in the tie-cell split after the
+tree, the slew repairs at global route (scan controls freed, a round after the setup repair and
+rounds on the rerouted wires) and the ECO stage's swaps between Vt flavours (flops, cells on hold
+paths, clock buffers, slew drivers), commits 716c132, bf35c6c, db5401e and 8632582.
+
+Figures
+~~~~~~~
+
+All from run 20, extracted parasitics, propagated clocks, func mode unless noted.
+
+==========================================  ================================  ====================
+figure                                      run 20                            limit
+==========================================  ================================  ====================
+setup slack at SS                           +2.1 ps                           >= 0
+setup slack at TT and FF, both modes        met (143.6 and 206.2 ps, func)    >= 0
+hold slack, every corner, both modes        met, worst 3.9 ps at FF           >= 0
+slew                                        no pin over; worst 319.3 ps       320 ps
+                                            at SS
+capacitance                                 within the limits                 Liberty limits
+routing                                     no router violation after nine    none
+                                            iterations; routing check passed
+drc                                         passed on the 89 of the die's     none
+                                            442 windows that the check draws
+lvs                                         passed (metal traced to cell      none
+                                            pins; the kit has no LVS deck)
+static IR drop                              2.00% on VDD, 1.56% on VSS        3% a rail
+core_clk skew at SS                         85.5 ps (gated registers 85.5,    50 ps (project
+                                            ungated 39.8)                     target)
+lane stage spread                           51.9 and 84.6 ps                  100 ps
+largest register fanout                     32                                32
+SLVT share                                  5.3% (93,803 cells)               28%
+cell area                                   12,635 um2                        no limit
+power (signoff power check)                 90.0 mW                           no limit
+throughput, sustained workload              106.84 cycles per compression     112
+scan                                        16 chains shifted through, 331    every flop
+                                            to 654 flops each
+==========================================  ================================  ====================
+
+Hand-off
+~~~~~~~~
+
+``make signoff`` wrote the views to build/views and, as its last step, build/manifest.sha1 over
+the views and the reports. Run 20's checksums (the GDS, netlists, Liberty and SPEF differ from
+release 1.0's; the LEF abstract and the constraint files are the same):
+
+.. code-block:: text
+
+   f552f42b5b375a9f40f34980d298fc4f67373512  views/smu_top.gds
+   22e76c23c0d32de877c546583f0ad5de69cf78ad  views/smu_top.lef
+   53c1d48156e12c3e86d7a8c6a06953a8b6f17c3c  views/smu_top.v
+   e29e9879723779d1cedae2657cca45485f290e93  views/smu_top_ff.lib
+   7894c2668bc60a054a21b3965b5ff5aa8044e187  views/smu_top_ff.spef
+   813db6ef80148564491662707d19c098e892a6a2  views/smu_top_func.sdc
+   5c003a15cafaaa356907938c0f7bd987a5deb128  views/smu_top_power.v
+   f58d9bcd0f5e45f41a5ee0f4fa83b27be23e6d3c  views/smu_top_shift.sdc
+   46cde20b9e75b394d72c8e6d5e6739f4f4c00c09  views/smu_top_ss.lib
+   7894c2668bc60a054a21b3965b5ff5aa8044e187  views/smu_top_ss.spef
+   9db02564ba4263d4ad4ba829d355eb58b7a97dd0  views/smu_top_tt.lib
+   7894c2668bc60a054a21b3965b5ff5aa8044e187  views/smu_top_tt.spef
+   67b2d8aa7376b6e8649618f4fc0f117e06f47f8a  views/smu_top_views.sdc
+   907ad310f474f501988c9d732de6c317cbfccf05  flow/reports/stage_slack.txt
+   be9ae0c6ddcf9f8f082091c71169d7411ef80873  flow/reports/cloning.txt
+   57c0aecfbb3ccd32a8dd5f6e6bd823bae64d7967  flow/reports/clock_final.txt
+   fd827f1fbc7c56da5928ea466536530af3f5a447  signoff/full/report.json
+
+Open items
+~~~~~~~~~~
+
+- Setup at SS has 2.1 ps, hold at FF 3.9 ps and the worst slew at SS 0.7 ps to spare.
+- core_clk skew at SS is 85.5 ps against the 50 ps that the project aims at. No limit of the
+  specification's is missed by it; setup and hold are judged with it.
+- The SRAM views are typical only, with a 10% derate, and the GDS holds the SRAMs as empty cells.
+- The design has 93,803 cells against a plan of about 52,000.
+- The further open items of the README, section Status, stand.
+
 Release 1.0
 -----------
 

@@ -54,6 +54,11 @@ Rows without a record decided nothing new.
    18e  logic depth (frozen)   final         -24.1     -233        -12.3     n/a       0      12,634 um2  18-global-route-repairs.rst
    19   logic depth (frozen)   eco (Vt)      1.3       0           2.3       n/a       0      n/a         19-eco-swaps.rst
    19b  logic depth (frozen)   final         1.3       0           2.3       n/a       0      12,634 um2  19-eco-swaps.rst
+   20   logic depth (frozen)   cts+repair    -14.8     -146        14.9      n/a       n/a    n/a         20-release.rst
+   20b  logic depth (frozen)   global route  -33.8     -2,929      7.2       0         n/a    n/a         20-release.rst
+   20c  logic depth (frozen)   detail route  -56.3     -4,492      -11.7     n/a       0      n/a         20-release.rst
+   20d  logic depth (frozen)   eco (Vt)      2.1       0           3.9       n/a       0      n/a         20-release.rst
+   20e  logic depth (frozen)   final         2.1       0           3.9       n/a       0      12,635 um2  20-release.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -75,7 +80,11 @@ flow, from run 14's tree (stage 4_1) with stages run by hand at four threads (si
 routing). The global-route rows are before that stage's repairs. Run 19 is commit bf35c6c on
 run 18's build folder (``make signoff`` ran the ECO stage and what follows): its ECO stage swaps
 flip-flops, cells on hold paths and clock buffers between Vt flavours after the resizer's
-swaps; both its rows give the hold figure at FF.
+swaps; both its rows give the hold figure at FF. Run 20 is release 1.1, ``make signoff`` from
+an empty build folder with every stage on the files of commit 2e5a235 (a further slew round at
+global route, and the ECO stage's swap rounds repeated as passes); its global-route row is before
+that stage's repairs, its rows from detailed routing on give the hold figure at FF, and its final
+row is the sign-off run's (SIGNOFF PASS).
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

@@ -8,23 +8,27 @@ its context and depth, on a second 256-bit AXI4-Stream. The hash is Poseidon2 ov
 p3-koala-bear 0.8.0. Configuration and the empty-subtree defaults are loaded over AHB-Lite on an
 asynchronous fabric clock. The block is closed flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
-![Final layout of release 1.0 (run 14): converged detailed route, Vt-swap ECO and fill](runs/14-layout.png)
+![Final layout of release 1.1 (run 20): converged detailed route, Vt-swap ECO and fill](runs/20-layout.png)
 
-The cells by unit on the same layout are in runs/14-final-units.png.
+The cells by unit on the same layout are in runs/20-final-units.png.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review
 table is doc/design_review.rst, the integration notes are doc/integration.rst and the release
 notes are doc/release_notes.rst.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit abade71, built by run 14 from a fresh clone and an empty build folder
-(runs/14-release.rst). It is not signed off: setup at SS misses by 23.5 ps on 10 endpoints, and
-129 pins are over the slew limit at SS. Every other check of `signoff run signoff/smu.toml`
-passes or has nothing to judge, and so do the project's own checks. Every figure in the next two
-sections is run 14's. The flow has changed since (commits 716c132 and bf35c6c); runs 17 to 19
-after the release are in runs/ and in the Status section's open items. In run 19 every setup and
-hold check passes at every corner in both modes, and one pin stays over the slew limit.
+Release 1.1 is commit 2e5a235, built by run 20 with `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder (runs/20-release.rst). The
+whole `signoff run signoff/smu.toml` ended SIGNOFF PASS, with 28 checks passed, none failed or
+open, and the pending list empty; the project's own checks on the same layout passed too.
+The release bars (`make release`, with the checkout at commit 6238fad, which adds only the
+recorded figures) ended SIGNOFF PASS too, with 29 checks passed. Every figure in the next two
+sections is run 20's.
+
+Release 1.0 (commit abade71, run 14, runs/14-release.rst) was not signed off: setup at SS missed
+by 23.5 ps on 10 endpoints and 129 pins were over the slew limit. Runs 15 to 19 between the two
+releases are in runs/.
 
 ## Targets and results
 
@@ -32,24 +36,24 @@ Timing is func mode with 5% OCV and 27 ps setup uncertainty, on the final layout
 parasitics and propagated clocks, as the sign-off run measured it (runs/signoff.csv), unless a row
 says otherwise.
 
-| target (specification) | limit | run 14 (release 1.0) | source |
+| target (specification) | limit | run 20 (release 1.1) | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps, WNS >= 0 | -23.5 ps on 10 of 22,815 endpoints (TNS -0.11 ns), all from one copy of `u_linear_layer.partial_held[1]` into lane 0's operand registers; met at TT and FF and in shift mode | signoff slack check |
-| hold | WNS >= 0 at every corner | met; worst 3.3 ps at FF on `scan_in[3]` | signoff slack check |
-| slew | 320 ps | 129 pins over at SS, 91 at TT, 87 at FF, worst 0.76 ns (missed) | signoff electrical check |
+| core clock, setup at SS | 909 ps, WNS >= 0 | +2.1 ps, from one copy of `u_linear_layer.partial_held[1]` into lane 0's operand registers; +143.6 ps at TT, +206.2 ps at FF; shift mode +376.5 ps at SS | signoff slack check |
+| hold | WNS >= 0 at every corner | met in both modes; +3.9 ps at FF, +11.0 ps (func) and +9.8 ps (shift) at TT, +20.6 ps at SS | signoff slack check |
+| slew | 320 ps | no pin over at any corner; worst 319.3 ps at SS, 297.3 at TT, 311.7 at FF | signoff electrical check |
 | capacitance | Liberty limits | within | signoff electrical check |
 | throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
-| lane stage balance, each lane | worst setup slacks within 100 ps | 50.3 and 77.4 ps (96.4 and 104.7 ps after placement, ideal clocks) | build/flow/reports/stage_slack.txt |
+| lane stage balance, each lane | worst setup slacks within 100 ps | 51.9 and 84.6 ps (96.4 and 104.7 ps after placement, ideal clocks) | build/flow/reports/stage_slack.txt |
 | fanout after cloning | at most 32 sinks, stall path included | 32 | build/flow/reports/cloning.txt, scripts/check_fanout.tcl |
-| SLVT share | at most 28% of cells | 5.2% | scripts/slvt_share.tcl, scripts/cell_count.tcl |
+| SLVT share | at most 28% of cells | 5.3% (4,957 of 93,803) | scripts/slvt_share.tcl, scripts/cell_count.tcl |
 | outline | rectangle 1.6:1 at 53% starting utilization | core 257.472 x 160.920 um, die 259.632 x 163.080 um, fixed at RTL freeze; 60.2% utilization at the end | signoff goals check, scripts/check_floorplan.tcl |
-| size | about 52,000 placed cells (ceiling 104,000) | 79,689 synthesized, 84,503 placed, 93,796 on the final layout, 12,636 um2 of cells | signoff size check, scripts/cell_count.tcl |
+| size | about 52,000 placed cells (ceiling 104,000) | 79,689 synthesized, 93,803 on the final layout, 12,635 um2 of cells | signoff size check, scripts/cell_count.tcl |
 | pins | ingress west, egress east, clocks, resets, AHB north | as placed | scripts/check_floorplan.tcl |
-| signal layers | M1 to M7 | routed on M2 to M7; no router violation after seven iterations | signoff routing check |
+| signal layers | M1 to M7 | routed on M2 to M7; no router violation after nine iterations | signoff routing check |
 | DRC and LVS | none | passed (DRC on the 89 of 442 windows that the check draws; LVS traces metal to cell pins, as the kit has no LVS deck) | signoff drc and lvs checks |
-| static IR drop | 3% per rail, 3 mW per macro | 2.01% on VDD, 1.57% on VSS | signoff ir check |
-| clock skew, core_clk at SS | at most 50 ps (project target) | 76.3 ps (gated registers 66.0 ps, ungated 44.2 ps; missed); port-register skew 25.2 ps against 45.5 ps and clock slew at TT 23.1 ps against 60 ps (passed) | build/flow/reports/clock_final.txt, signoff clocks check |
+| static IR drop | 3% per rail, 3 mW per macro | 2.00% on VDD, 1.56% on VSS | signoff ir check |
+| clock skew, core_clk at SS | at most 50 ps (project target) | 85.5 ps (gated registers 85.5 ps, ungated 39.8 ps; missed); port-register skew 22.2 ps against 45.5 ps and clock slew at TT 23.8 ps against 60 ps (passed) | build/flow/reports/clock_final.txt, signoff clocks check |
 | power | none | 90.0 mW at TT on the sustained workload | signoff power check |
 | mutants | 85% of all and 70% of control mutants caught | 29 of 30 and 20 of 20; the survivor is proved equivalent (tests/mutants) | signoff mutants check |
 | coverage | 90% of lines and branches | 99.8% and 98.7% | signoff coverage check |
@@ -59,36 +63,35 @@ The history of every run is in runs/README.rst.
 
 ## Sign-off status
 
-Run 14 ran `make signoff` from an empty build folder on a fresh clone of commit abade71, then
-`signoff run signoff/smu.toml --record` on the same files, and then the release bars (`make
-release`) with the checkout at commit 5a91acf, which changes only the pending list, the recorded
-figures and the Makefile. The recorded run ended SIGNOFF FAIL: drc, lvs and routing failed only
-because their pending rows no longer applied, and commit 5a91acf removes them. Passed: lock,
-size, structure, design, bench, placement, crossings, coverage, equiv, lvs, grid, parasitics,
-corners, rtl, power, macros, gatesim, mutants, ir, exceptions, clocks, constrained, sdc, drc,
-routing and goals; antenna (no antenna rules in the kit), frozen, rebuilt, levels, faults and
-record had nothing to judge. Open, each in signoff/pending with its figure: slack and electrical.
-The release bars ended SIGNOFF FAIL, with 27 checks passed (record among them: every figure
-equalled runs/signoff.csv) and slack and electrical failed, since the release bars accept no open
-item.
+Run 20 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder on a fresh
+clone, whose checkout was at commit 2e5a235 for every stage (runs/20-release.rst says how three
+commits reached it during the run without changing the inputs of any stage that had already run).
+The sign-off run ended SIGNOFF PASS: lock, size, structure, design, bench, placement, crossings,
+grid, coverage, equiv, lvs, electrical, parasitics, slack, corners, rtl, power, mutants,
+exceptions, clocks, constrained, sdc, macros, gatesim, ir, drc, routing and goals passed; frozen,
+antenna (no antenna rules in the kit), rebuilt, levels, faults and record had nothing to judge.
+signoff/pending is empty. Its figures are in runs/signoff.csv (commit 6238fad).
+The release bars (`make release`) on the same files, with the checkout at commit 6238fad,
+ended SIGNOFF PASS with 29 checks passed, record among them (every figure equalled
+runs/signoff.csv).
 
 The own checks on the same layout all pass: scan shift through all 16 chains, reset state, SLVT
-share, floorplan, regions, cell count, lane stage spread and fanout, and both hand-off reports.
+share, clock slew, floorplan, lane stage spread, cell count, fanout and regions, and both
+hand-off reports and the manifest.
 
-What changed from run 12's sign-off, and why (runs/14-release.rst):
+What changed from release 1.0 (run 14), and why:
 
-- drc, lvs and routing pass. The ECO stage had extracted the wires in the session that saved its
-  database, and extraction drops the 177,738 patches that the detailed router adds at via stacks
-  for minimum area and enclosure. All 26,685 V1.M2.EN.2 markers of run 12 sat on such stacks, and
-  the routing check's 33,692 minimum-area misses came from them too. The stage now extracts in a
-  session of its own (commit abade71).
-- Fanout passes: the registers that drive the enables of the cloned clock gates are cloned by
-  sink cluster in the clock-tree stage and join the scan chains behind their register (commits
-  121d46e and 55394d5).
-- Hold is met at every corner, and setup at SS went from -28.9 ps to -23.5 ps (TNS -0.52 to
-  -0.11 ns). The pins over the slew limit fell from 820 to 129: the test-enable net of the cloned
-  clock gates is now buffered (commit dbba9af), and the global-route stage's repair takes a 20%
-  slew margin (commit 121d46e).
+- Slew: 129 pins over the limit at SS in run 14, none in run 20. 95 of run 14's pins were on the
+  scan enable's leaves to the clock gates' SE pins and 4 on the only tie cell's net, which no
+  repair_design touched: the global-route stage now frees the scan controls for its slew repair,
+  and the tree's stage gives each tie load a tie cell of its own (commit 716c132). The last pin,
+  a 73 um branch that the global route's last reroute left at 375 ps, is mended by a further
+  slew round on the rerouted wires (commit db5401e; runs/19-eco-swaps.rst, runs/20-release.rst).
+- Setup at SS from -23.5 ps to +2.1 ps, hold at FF from +3.3 to +3.9 ps: the ECO stage, after the
+  resizer's Vt swaps, swaps the scan flops at both ends of failing setup paths to SLVT (the flow's
+  don't-use list keeps every resizer pass off them), and cells and clock buffers on hold paths one
+  Vt slower or faster, in passes that repeat while they make swaps (commits bf35c6c and 8632582).
+  In run 20 the first hold pass left -4.4 ps at FF and the second closed it.
 
 ## RTL freeze
 
@@ -113,51 +116,33 @@ frozen RTL with two lanes, the self-checking testbench with nine runs, the unit 
 (the one survivor proved equivalent) and coverage, the constraints for both modes with scan_en
 timed in shift, the crossings and structure checks, the flow from synthesis to GDS with register
 cloning (stall path included), scan stitching (16 chains), the clock tree with cloned clock
-gates, detailed routing to no violation, the ECO stage's threshold-voltage swaps, the hand-off
-views and reports (section Hand-off), the integration notes, and release 1.0 built by `make
-signoff` from an empty build folder (run 14), whose drc, lvs, routing, ir and clocks checks pass.
+gates, detailed routing to no violation, the ECO stage's swaps between Vt flavours, the hand-off
+views and reports (section Hand-off), the integration notes, and release 1.1 built by `make
+signoff` from an empty build folder (run 20), signed off by the whole `signoff run
+signoff/smu.toml` (SIGNOFF PASS) with the pending list empty.
 
 Open:
-- Run 19 (runs/19-eco-swaps.rst; commit bf35c6c on run 18's build folder, `make signoff`
-  running the ECO stage and what follows): setup and hold pass at every corner in both modes
-  (setup at SS +1.3 ps, hold at FF +2.3 ps), and one pin is over the 320 ps slew limit at every
-  corner, `_078686_/B` (0.350 ns at SS), the far load of `u_linear_layer.partial_held[9]`'s
-  fanout buffer, 73 um from it; no size of that driver mends it. The sign-off run ended SIGNOFF
-  FAIL: slack failed only on its pending row, which nothing failed under any more and which is
-  now removed, and electrical is open. The ECO stage now swaps the scan flops at both ends of
-  failing setup paths to SLVT (the flow's don't-use list keeps every resizer pass off them), the
-  start flops and cells of hold paths one Vt slower, and clock buffers of the gated subtrees and
-  leaves either way where that helps setup or hold without costing the other; its buffer patch
-  for the slew pin (ECO_PATCH=1) left 17 router violations and is off.
-- Run 19 is not a release: its stages up to detailed routing are run 18's, with 4_2 and 5_1 run
-  by hand at four threads and 5_2 at six, so `make signoff` from an empty build folder has not
-  yet shown its figures.
-- Causes behind run 19's changes: in release 1.0 (run 14) setup at SS missed by 23.5 ps on 10
-  endpoints and 129 pins were over the slew limit; 95 of the pins were on three leaves of the
-  scan enable to the clock gates' SE pins and 4 on the only tie cell's net, which no
-  repair_design touched (runs/15-eco-reroute.rst). The setup paths, one copy of
-  `u_linear_layer.partial_held[1]` into lane 0's operand registers, have +46.9 ps of slack
-  without the 5% derates (run 17's layout): the derates take about 40 ps on the data path and 40
-  ps on the two clock branches, which share only the clock port.
+- Margins of run 20: setup at SS +2.1 ps, hold at FF +3.9 ps, and the worst slew at SS 0.7 ps
+  under the 320 ps limit. The ECO stage judges its swaps on its own extraction, whose figures
+  equalled sign-off's in runs 18 to 20; on another route (any change before the ECO stage) the
+  same passes can end on either side of zero.
+- core_clk skew on the final layout is 85.5 ps against the 50 ps aimed at (run 20; 76.3 ps in
+  run 14, 87.1 ps in runs 18 and 19); the gated subtrees carry it (39.8 ps over the ungated
+  registers alone). The clocks check's port-register skew and clock slew pass.
 - The ECO stage's rerouting branch (ECO_REROUTE=1) routes the whole die again after its
   repairs. On run 14's route it converged to no violation and took the slew pins at SS to 17, but
-  ended setup at -32.6 ps (run 17), so it is off by default.
-- Since commit 716c132 the flow splits the tie net after the tree and repairs slew at global
-  route with the scan controls freed, and again after that stage's setup repair. In run 18
-  (runs/18-global-route-repairs.rst) that left 3 slew pins at SS, and the global-route stage's
-  setup repair (467 Vt swaps) took hold at FF to -12.3 ps at sign-off; run 19's ECO swaps closed
-  that hold miss.
+  ended setup at -32.6 ps (run 17), so it is off by default. Its buffer patch for single pins
+  (ECO_PATCH=1) left 17 router violations on run 18's route (runs/19-eco-swaps.rst) and is off
+  too; the slew pin that it was for is now mended at global route.
 - A 20% slew margin in the global-route stage's repair, new in run 14, found 170 slew violations
   there instead of 71 and left setup after that stage at -51.9 ps instead of run 13's -28.5 ps;
   the final setup was still better than run 12's, so the margin stays until a run isolates its
   effect.
-- core_clk skew on the final layout is 76.3 ps against the 50 ps aimed at (run 14; 71.7 ps in
-  run 17, 87.1 ps in runs 18 and 19).
 - The signal wire estimate before routing is 1.39 times short on long nets
   (runs/12-stack-sram-orientation.rst); scaling it was tried and not judged.
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
   bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
-- The design has 93,796 cells on the final layout against a plan of about 52,000. Two lanes are
+- The design has 93,803 cells on the final layout against a plan of about 52,000. Two lanes are
   the fewest that meet the throughput (one lane gives 180 cycles per compression in tests/perm),
   so LANES stays at 2. The linear layer is the largest unit.
 - The four-state reset simulation runs on a flat Verilog copy elaborated by Yosys, because Icarus
@@ -181,10 +166,10 @@ after placement and on the final layout with each lane's spread against 100 ps
 slack before and after cloning, the registers cloned in the clock-tree stage, then the largest
 fanout in the lanes, the linear layer, the round sequencer and the stall path
 (scripts/cloning_report.sh). Its last step writes build/manifest.sha1 over the views, both
-reports, the final clock report and the sign-off report. In run 14 both reports passed (spread
-50.3 and 77.4 ps, largest fanout 32) and all views were written; run 14's checksums are in
+reports, the final clock report and the sign-off report. In run 20 both reports passed (spread
+51.9 and 84.6 ps, largest fanout 32) and all views were written; run 20's checksums are in
 doc/release_notes.rst. `make unit-picture DB=... PNG=...` draws a layout with the cells coloured
-by unit (runs/14-final-units.png).
+by unit (runs/20-final-units.png).
 
 ## Required tools
 
@@ -209,10 +194,11 @@ line counts the steps that passed and failed.
 
 `make signoff` rebuilds every result from a clean checkout through GDS and the hand-off views,
 runs the whole `signoff run signoff/smu.toml`, then the project's own checks, the two hand-off
-reports on the final layout and the manifest. It takes hours and runs outside CI. Run 14 took
-3 hours 15 minutes of flow on THREADS=8 (44 minutes from synthesis to the tree's repair, 49
-minutes of global routing with its repairs, 85 minutes of detailed routing at a peak of 35 GB,
-7 minutes of ECO, then fill, GDS and views) and 34 minutes of sign-off. `make signoff
+reports on the final layout and the manifest. It takes hours and runs outside CI. Run 20 took
+3 hours 24 minutes on THREADS=8: 43 minutes from synthesis to the tree's repair, 33 minutes of
+global routing with its repairs, 77 minutes of detailed routing (85 minutes at a peak of 35 GB
+in run 14), 8 minutes of ECO, then fill, GDS and views, 30 minutes of sign-off and 9 minutes of
+own checks and reports. `make signoff
 SIGNOFF_ARGS=--record` writes the sign-off figures to runs/signoff.csv; `make release` then
 applies the release bars to the same files in a run of its own, since signoff refuses the two
 flags together. `make own-checks DB=build/flow/3_4_place.odb` runs the own checks on an earlier
