@@ -108,14 +108,25 @@ estimate_parasitics -placement
 report_slack
 write_cloning_table $build/reports/cloning_cts.txt "Register cloning after clock-gate cloning"
 
-# Take the SRAM clock pins off the clock net, so the tree builder puts no macro tree beside the registers'
+# Take the clock pins of the SRAMs' clock gates off the clock net, so the tree builder puts no
+# macro tree beside the registers'. Each gate drives its macro's clock pin alone.
 set sram_clocks {}
 foreach {label name master} $sram_instances {
-  set iterm [[$block findInst $name] findITerm clk]
+  set macro_net [[[$block findInst $name] findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$macro_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [llength [$macro_net getITerms]] != 2} {
+    error "cts: the clock pin of $label is not driven by a clock gate of its own"
+  }
+  set iterm [$gate findITerm CLK]
   dict set sram_clocks $label [list $iterm [$iterm getNet]]
   $iterm disconnect
 }
-puts "cts: [dict size $sram_clocks] SRAM clock pins set aside"
+puts "cts: [dict size $sram_clocks] SRAM clock gates set aside"
 
 # Build the tree. The builder stops on its dummy load cell (CTS-0118), so no dummy loads are used.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
@@ -153,7 +164,7 @@ foreach net [$block getNets] {
   if {$root ne ""} { dict lappend leaves $root [list $net $driver] }
 }
 
-# Drive each SRAM clock pin from a buffer of its own on the net that feeds the nearest of
+# Drive each SRAM clock gate from a buffer of its own on the net that feeds the nearest of
 # those leaf buffers. On a leaf net the macro's pin load made it the latest sink of the tree,
 # and on the feeding net it slowed every leaf below.
 dict for {label entry} $sram_clocks {
@@ -176,7 +187,7 @@ dict for {label entry} $sram_clocks {
     lindex $leaf 1
   }] 0] findITerm A] getNet]
   $iterm connect $net
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [list "[[$iterm getInst] getName]/clk"] \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [list "[[$iterm getInst] getName]/CLK"] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "clock_sram_$label" \
     -net_name "clock_sram_net_$label"
   puts [format "cts: %s clock buffered from %s, leaf driver %.1f um away" $label [$net getName] [expr {$distance / 1000.0}]]

@@ -102,6 +102,7 @@ module egress_formatter (
 
   sram_64x256 u_egress_ram (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (buffer_write || buffer_read),
     .write_enable (buffer_write),
     .address      (buffer_write ? write_pointer : read_pointer),

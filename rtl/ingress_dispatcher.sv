@@ -2,6 +2,7 @@
 module ingress_dispatcher (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         test_mode,
 
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tuser,
@@ -359,6 +360,7 @@ module ingress_dispatcher (
 
   sram_256x128 u_ingress_ram_lo (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (ram_enable),
     .write_enable (ram_write),
     .address      (ram_address),
@@ -368,6 +370,7 @@ module ingress_dispatcher (
 
   sram_256x128 u_ingress_ram_hi (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (ram_enable),
     .write_enable (ram_write),
     .address      (ram_address),

@@ -126,6 +126,7 @@ module smu_top #(
   ingress_dispatcher u_ingress (
     .clk                    (core_clk),
     .reset_n                (core_reset_n),
+    .test_mode              (test_mode),
     .s_axis_tdata           (s_axis_tdata),
     .s_axis_tuser           (s_axis_tuser),
     .s_axis_tlast           (s_axis_tlast),

@@ -222,6 +222,7 @@ module stack_sequencer (
 
   sram_64x256 u_stack_ram0 (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (stack_read[0] || stack_write[0]),
     .write_enable (stack_write[0]),
     .address      (stack_read[0] ? stack_read_row[0] : (done_store[0] ? done_row[0] : 6'd1)),
@@ -231,6 +232,7 @@ module stack_sequencer (
 
   sram_64x256 u_stack_ram1 (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (stack_read[1] || stack_write[1]),
     .write_enable (stack_write[1]),
     .address      (stack_read[1] ? stack_read_row[1] : (done_store[1] ? done_row[1] : 6'd1)),
@@ -240,6 +242,7 @@ module stack_sequencer (
 
   sram_64x256 u_stack_ram2 (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (stack_read[2] || stack_write[2]),
     .write_enable (stack_write[2]),
     .address      (stack_read[2] ? stack_read_row[2] : (done_store[2] ? done_row[2] : 6'd1)),
@@ -249,6 +252,7 @@ module stack_sequencer (
 
   sram_64x256 u_stack_ram3 (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (stack_read[3] || stack_write[3]),
     .write_enable (stack_write[3]),
     .address      (stack_read[3] ? stack_read_row[3] : (done_store[3] ? done_row[3] : 6'd1)),
@@ -463,6 +467,7 @@ module stack_sequencer (
 
   sram_64x256 u_defaults_ram (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (defaults_read || table_grant),
     .write_enable (table_grant && table_write),
     .address      (defaults_read ? read_defaults_row : table_row),

@@ -10,6 +10,7 @@ module ingress_dispatcher_tb;
 
   logic         clk = 1'b0;
   logic         reset_n = 1'b0;
+  logic         test_mode = 1'b0;
   logic [255:0] s_axis_tdata = '0;
   logic         s_axis_tuser = 1'b0;
   logic         s_axis_tlast = 1'b0;

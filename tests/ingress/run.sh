@@ -13,6 +13,8 @@ iverilog -g2012 -o "$build/ingress.vvp" -I "$here" \
   "$here/ingress_dispatcher_tb.sv" \
   "$rtl/ingress_dispatcher.sv" \
   "$rtl/sram_256x128.sv" \
+  "$rtl/clock_gate.sv" \
+  "$root/tests/models/ICGx1_ASAP7_75t_L.v" \
   "$rtl/macro_models/fakeram_256x128.sv"
 
 echo "running with seed $seed"
