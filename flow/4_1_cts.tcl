@@ -125,8 +125,11 @@ foreach {label name master} $sram_instances {
   set iterm [$gate findITerm CLK]
   dict set sram_clocks $label [list $iterm [$iterm getNet]]
   $iterm disconnect
+
+  # Drive the macro's 25 fF clock pin from the strongest gate. ICGx1 gives it about 185 ps of slew at TT.
+  $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 }
-puts "cts: [dict size $sram_clocks] SRAM clock gates set aside"
+puts "cts: [dict size $sram_clocks] SRAM clock gates set aside and sized up"
 
 # Build the tree. The builder stops on its dummy load cell (CTS-0118), so no dummy loads are used.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
@@ -228,6 +231,71 @@ foreach leaf [dict get $leaves core_clk] {
 set ungated [lsort -real $ungated]
 set target [lindex $ungated [expr {[llength $ungated] / 2}]]
 puts [format "cts: median ungated core_clk arrival %.1f ps over %d registers" $target [llength $ungated]]
+
+# Move the clock gates whose registers clock late onto a nearby tree net that arrives earlier.
+# The tree builder balances the gates' subtrees coarsely, with delay buffers on whole branches,
+# so gates with deeper subtrees below such a branch clock their registers up to 60 ps late.
+proc tree_net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [clock_arrival $iterm] }
+  }
+  return ""
+}
+proc ungated_tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [tree_root $net] ne "core_clk"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [list $net [$iterm getInst]]
+      }
+    }
+  }
+  return $nets
+}
+set advance_step 12.0
+set advance_radius 30.0
+set advanced 0
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set candidates [ungated_tree_nets]
+    set moves {}
+    foreach gate [$block getInsts] {
+      if {![string match ICG* [[$gate getMaster] getName]]} continue
+      set sinks [gate_sinks [[$gate findITerm GCLK] getNet]]
+      if {![llength $sinks]} continue
+      set arrivals [lmap sink $sinks {clock_arrival $sink}]
+      set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+      if {$late <= $advance_step} continue
+      set clock_pin [$gate findITerm CLK]
+      set wanted [expr {[clock_arrival $clock_pin] - $late}]
+      lassign [$gate getLocation] x y
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net driver
+        if {$net eq [$clock_pin getNet]} continue
+        lassign [$driver getLocation] bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]
+        if {$distance > $advance_radius} continue
+        set arrival [tree_net_arrival $net]
+        if {$arrival eq ""} continue
+        set miss [expr {abs($arrival + 0.2 * $distance - $wanted)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
+      }
+      if {$best eq "" || [lindex $best 0] >= $late} continue
+      lappend moves [list $clock_pin [lindex $best 1]]
+    }
+    foreach move $moves {
+      lassign $move clock_pin net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      incr advanced
+    }
+    estimate_parasitics -placement
+    puts "cts: advance round $round, [llength $moves] clock gates moved to an earlier tree net"
+    if {![llength $moves]} break
+  }
+}
 set delay_cell BUFx4_ASAP7_75t_L
 set delay_step 12.0
 set delayed 0
