@@ -5,8 +5,8 @@ The plan was read against the requirements by reviewers who had no part in it, e
 one kind of failure: ordinary operation, limits with errors and mode changes, and the budgets.
 Every finding came with a failing case. The plan was then fixed, and the fixes relax no target.
 A later change to the control logic had the same kind of review, and its four cases are listed
-as C1 to C4. The build exposed three more faults, listed as B1 to B3. The right-hand column
-names the test or run that covers each fix. A bench run is one of the eight runs of
+as C1 to C4. The SRAM clock gates, added after RTL freeze, had a review of their own (G1 to G7). The build exposed three more faults, listed as B1 to B3. The right-hand column
+names the test or run that covers each fix. A bench run is one of the nine runs of
 ``tb/smu_tb.sv`` (``+test=NAME``), and a unit case is named by its file and case.
 
 Serious
@@ -78,8 +78,8 @@ Serious
      - The cell estimate left out hold buffers. The 1,868 macro inputs with a 50 ps hold need two
        to five buffers each, and scan adds about one for every four flops, so the placed count
        comes to about 58,000 rather than 52,000.
-     - Hold buffers are counted, the SRAM clock pins hang on the register tree after clock-tree
-       synthesis, and the registers beside the macro pins are removed, since a read needs about
+     - Hold buffers are counted, the SRAM clock pins (since G1, their clock gates' clock pins)
+       hang on the register tree after clock-tree synthesis, and the registers beside the macro pins are removed, since a read needs about
        400 ps of 909.
      - ``scripts/cell_count.tcl``, runs 01, 02 and 04 (hold buffers counted apart), and run 10
        (13,084 hold buffers after the clock tree and its repair, 14,700 of 100,085 cells on the
@@ -204,3 +204,84 @@ Found in the build
        Vt slower, which brings the stages together.
      - ``scripts/lane_stage_timing.sh``, run 02 (280 ps), run 04 (99.4 ps, no margin left) and
        run 08 (80.2 ps after placement of the frozen RTL)
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper gates its macro's clock with its chip enable, opened by ``test_mode``. The
+reason is power: the macros' views, which are typical only, charge 1.345 pJ of clock-pin energy
+on every edge, 24.7 mW of the 90.0 mW of release 1.1 on the sustained workload. The change was
+reviewed against the RTL, the clock-tree stage and run 21's database after timing repair, by a
+reviewer who had no part in it, with a failing case sought for each point below.
+``tests/sram_clock/run.sh`` runs a monitor on every macro, in a bench of each wrapper and in a
+bench of the core units around a stand-in for the permutation engine. It checks each cycle that
+every access has a macro edge, that no edge comes without the chip enable or the test enable,
+and that read data equal those of an ungated model, and it repeats each core case with the
+ungated clock of release 1.1 (identical result beats and AHB reads). It also builds four faulty
+gates (enable tied low, test enable tied low, no latch, enable a cycle late) and requires each to
+fail its cases. In run 21's figures the parasitics are placement estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - The wrapper's ICGx1 drives the macro's 25 fF clock pin alone, and no stage sizes it, since
+       ICG cells are on the tools' don't-use list and the tree builder never sees the gate's
+       output net. At SS it gives 325 ps of slew at its output (limit 320 ps) and 244 ps at the
+       macro pin, 209 ps at TT against the sign-off's 60 ps, and a macro clock 141 ps later
+       than from a BUFx12.
+     - The clock-tree stage swaps each SRAM gate to ICGx8DC. The synthesized netlist and the
+       placed database before the tree still hold ICGx1.
+     - Run 21 after timing repair: 44.6 to 44.9 ps of slew at the gate output and 34.2 to 34.6 ps
+       at the macro pin at SS, macro clock 36 ps after the gate's input
+   * - G2
+     - In shift mode ``test_mode`` is held at 1 by case analysis, and OpenSTA then passes no
+       rising edge through any clock gate, so the flow times no path to or from a macro in
+       shift (11,226 unconstrained endpoints in run 21). Every gated register of release 1.1
+       was already untimed in the flow's shift analysis in the same way.
+     - None in the flow: the sign-off times the gated registers and macros in shift, and func
+       mode at FF checks the same cells and tree.
+     - Sign-off slack check, shift mode
+   * - G3
+     - Enable timing against the gate's clock, which arrives ahead of the macro pin. The eight
+       chip enables come from registers through at most four gates, never from a port. A pulse
+       while the clock is high never reaches the macro, and one in the low phase counts only
+       by its value at the edge.
+     - None needed. Run 21: worst setup into the gates' enables +151.5 ps at SS (ST2), hold
+       +86.1 ps at FF (EG), in both modes.
+     - Wrapper cases functional, enable_glitch_high and enable_glitch_low
+   * - G4
+     - The first access after each reset. The gate's latch reopens in every low phase, so it
+       never holds an enable across a reset. At power-up the enables are unknown for three edges
+       and pass an unknown edge to the macros, as the ungated clock did, and a preloaded defaults
+       table reads back intact.
+     - None needed
+     - Core cases power_up, core_reset (first ingress write 7 cycles after release),
+       fabric_reset (a row write cut at 7 points, a row written and read in the first hclk
+       cycle), both_resets
+   * - G5
+     - Scan. With ``test_mode`` at 1 every gate is open and each macro sees every edge with the
+       same chip enable as before. Shift drives the macros' inputs from the chains, so a macro
+       can be written in shift, as in release 1.1, and the defaults table must be loaded again
+       after a scan test.
+     - None needed
+     - Wrapper case shift, core case capture (13,389 macro edges, one on every clock edge)
+   * - G6
+     - AHB loading of the defaults table across the crossing. The defaults chip enable reduces
+       to the context read or the core-side table request, so every granted table write or read
+       gets its edge.
+     - None needed
+     - Core case table (64 rows written and read back over AHB), fabric_reset, both_resets
+   * - G7
+     - The testbench holds ``test_mode`` at 0, so a gate whose test enable is tied low passes it.
+     - ``tests/sram_clock/run.sh`` runs in ``make units`` and CI.
+     - Core case capture and wrapper case shift fail on a test enable tied low
+
+The zero-delay gate-level simulation, in which the macro clock is now two primitive levels
+deeper than its data, was reasoned about and not simulated apart from the sign-off's own gate
+simulation.

@@ -49,7 +49,7 @@ hrdata            out    32     hclk
 hresp             out    1      hclk        0 OKAY, 1 ERROR
 cfg_irq           out    1      hclk        Registered interrupt, active high
 scan_en           in     1                  Scan shift enable, 0 in functional mode
-test_mode         in     1                  Test mode, 0 in functional mode
+test_mode         in     1                  Test mode, 0 in functional mode (`Test mode`_)
 scan_in           in     16                 Scan chain inputs
 scan_out          out    16                 Scan chain outputs (0 until scan is stitched)
 ================  =====  =====  ==========  ===================================================
@@ -311,11 +311,31 @@ egress entry is idle. STATUS.STOPPED is that flag after synchronization. A core 
 
 The interrupt enables act only in the ``hclk`` domain and take effect at once.
 
+Memories
+--------
+
+The block holds eight single-port SRAM macros on ``core_clk``: the ingress buffer (two 256 x 128
+macros side by side), the four context stacks, the defaults table and the egress buffer (64 x 256
+each). Only the defaults table can be reached from the ports, through the defaults window.
+
+Each macro is clocked through a clock gate of its own, enabled by the macro's chip enable. In
+functional mode a macro is therefore clocked only in the cycles in which it is read or written.
+While its chip enable is low it is not clocked, and its read data holds the value of its last
+read until its next read, as it would with the clock running. A write leaves the read data as it
+was. No cycle, result or response at the ports depends on the gates. With ``test_mode`` = 1
+every gate is open and every macro is clocked in every cycle, and a macro whose chip enable is
+low still ignores the edge.
+
+The gates were added after RTL freeze, after release 1.1, to save the clock power that the
+macros draw on every edge (BAGPIPE-SMU specification, section Memories). Release 1.1 has no
+SRAM clock gates and clocks every macro in every cycle, with the same behaviour at the ports.
+
 Resets
 ------
 
 Both resets are active low, and neither clears the defaults table or the contents of the stack
-and buffer memories (the memories are made invalid by their valid bits and pointers).
+and buffer memories (the memories are made invalid by their valid bits and pointers, section
+`Memories`_).
 
 ``core_rst_n`` is asserted and released asynchronously at the port. Both edges pass through the
 two flops of the reset synchronizer, so the core, including the ``s_axis_tready`` gate, sees a
@@ -396,6 +416,22 @@ normally.
 After ``hresetn`` rises, a transfer in the first ``hclk`` cycle is taken and answered normally.
 CTRL written in that cycle keeps its value. A handshake access that starts while the core side
 is still returning to idle from a cut handshake waits in wait states until it can be served.
+
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` serve scan test, and both must be 0 in functional mode.
+``test_mode`` is held at 1 for the whole of a test. With ``test_mode`` = 1:
+
+* every clock gate is held open through its test enable, so every flop is clocked in every cycle.
+  The eight SRAM clock gates are among them, so every SRAM macro is clocked in every cycle too.
+* the core reset synchronizer is bypassed, so ``core_rst_n`` reaches the core registers directly,
+  and a low ``core_rst_n`` resets the core at the next ``core_clk`` edge at which ``scan_en`` is 0.
+
+With ``scan_en`` = 1 every scan flop takes its scan input, and the 16 chains shift from
+``scan_in`` to ``scan_out``. The SRAM inputs follow the shifting flops, so a shift can write the
+macros, the defaults table among them. The chains, the shift clocks and the order in which you
+enter and leave scan are given in the BAGPIPE-SMU integration notes, section Test modes and scan.
 
 Where requests meet
 -------------------

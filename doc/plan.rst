@@ -138,10 +138,20 @@ Stage  Work
 =====  ============================================================================
 
 Every stage's worst setup path must lie within 100 ps of every other's. The stages are cut by
-delay rather than by function. After placement and repair the spread of their worst slack is
-80.2 ps (``scripts/lane_stage_slack.tcl``, run 08), but the lane's own estimate without placement
-(``scripts/lane_stage_timing.sh``) gives 151.3 ps, so the target is met only with the repair's
-sizing.
+delay rather than by function. The lane's own estimate without placement
+(``scripts/lane_stage_timing.sh``) gives a spread of 151.3 ps, so the limit is met only with the
+sizing of the repairs. The spreads as built are:
+
+==================================================  ==========  ==========  ======
+Layout                                              Lane 0      Lane 1      Run
+==================================================  ==========  ==========  ======
+after placement and repair, ideal clocks            96.4 ps     104.7 ps    20
+final layout, extracted, propagated clocks          51.9 ps     84.6 ps     20
+==================================================  ==========  ==========  ======
+
+The hand-off stage slack report gives both, and ``make signoff`` fails when a lane's spread on
+the final layout is over the limit. Lane 1 is over it after placement, where its cells lie in
+two parts at opposite corners of the die (section `Floorplan`_).
 
 Linear layer and round sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +356,7 @@ Source                                      Lanes   Cycles a compression
 ==========================================  ======  ======================================
 ``tests/perm/run.sh``, ten compressions     1, 2,   180.60, 107.78, 102.45
 per context with equal work                 3
-testbench workload, sign-off bench check    2       106.84
+testbench workload, sign-off bench check    2       106.84 (run 20, release 1.1)
 (``bench_cycles_per_compression``)
 schedule model with the built timing        2       to be measured
 ==========================================  ======  ======================================
@@ -384,6 +394,24 @@ and a fakeram_256x128 has 139, so the eight macros have 6 x 265 + 2 x 139 = 1,86
 has a 50 ps hold requirement in the only view, so each needs two to five hold buffers, and these
 are counted in the placed cell estimate.
 
+Each wrapper (``sram_64x256``, ``sram_256x128``) puts a clock gate (``clock_gate``, an ICG) ahead
+of its macro's clock pin. The gate is enabled by the wrapper's chip enable and opened by
+``test_mode``, so in functional mode a macro is clocked only in the cycles in which it is read or
+written. A macro ignores an edge while its chip enable is low, and its read data holds until its
+next read, so the gate changes no result. The gates are a change after RTL freeze, made on main
+after release 1.1 (commit 2ab69c3), and their reason is the power figure below. Release 1.1
+clocks every macro in every cycle.
+
+The Liberty views of both macros charge 1.345 pJ of internal power at the clock pin on every
+rising and every falling edge, whether the macro is accessed or not. At 1.1 GHz that is
+2 x 1.345 pJ x 1.1 GHz = 2.96 mW for each macro, or 23.7 mW for the eight. The sign-off power
+check of release 1.1 gives 90.0 mW at TT on the sustained workload (run 20). Of that, 24.7 mW is
+the eight macros' own power in their views, nearly all of it the clock-pin charge above, and
+24.0 mW is the 3 mW a macro that the check adds on top of the views, the figure that the IR
+analysis assumes (section `Power`_). These figures rest on the typical-only views and are
+estimates. The saving depends on how often each macro is accessed on the workload, and no power
+figure has been measured for the design with the gates.
+
 Clocks and resets
 -----------------
 
@@ -418,6 +446,68 @@ through a synchronized flag. A handshake cut by either reset returns both sides 
 reset clears, its minimum length and the first access after it are given in the BAGPIPE-SMU
 interface document, section Resets.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has its own tree from its port. The tree is built by ``flow/4_1_cts.tcl`` on the
+placed design, with the clock wires estimated on M5, in these steps:
+
+1. Every clock gate is cloned by sink cluster. Its sinks are split in halves along the wider
+   span until each group has at most 32 sinks within 30 um of half-perimeter, and each copy is
+   placed at the centre of its group. Without the copies, a gate whose registers spread across
+   the die gets a subtree of its own that arrives late. In run 11 this turned 102 gates into 839
+   and cut the widest gated group from 282.0 to 30.0 um. Runs 12 to 14 have 720 gates after
+   cloning.
+2. The registers that drive the gates' enables now reach every copy of their gate. Those of the
+   cloned units (the lanes, the linear layer, the round sequencer and the stall path) that drive
+   more than 32 sinks are cloned again by sink location, and the enable nets are buffered, with
+   ``scan_en`` and ``test_mode`` freed from case analysis for that repair.
+3. The clock pins of the SRAM clock gates are taken off the clock net, so that the tree builder
+   makes no tree for the macros beside the registers'. The stage stops if a macro's clock pin is
+   not driven by a gate of its own alone. In release 1.1, which has no SRAM clock gates, the
+   macros' own clock pins are set aside in this step.
+4. The tree is built with BUFx12 buffers, sink clustering and no dummy loads. The builder puts
+   the clock gates on one subtree and the ungated registers on another, and the two share only
+   the port (run 14: 720 gates and 2,146 ungated registers).
+5. Each SRAM clock gate (in release 1.1, each macro clock pin) gets a BUFx12 of its own, placed
+   at the pin and driven from the net that feeds the nearest leaf buffer of the ungated
+   register tree, one level above the leaves. On a leaf net the pin's load made it the latest
+   sink of the tree, and on the feeding net without a buffer it slowed every leaf below.
+6. The constraints are read again, so that the port budgets count from the registers' mean
+   arrival.
+7. The clock gates whose registers clock early get a delay buffer (BUFx4) at their clock input,
+   one round at a time for at most four rounds. A gate is early when the mean arrival of its
+   sinks at SS is more than 12 ps before the median arrival of the ungated ``core_clk``
+   registers. In run 11 the median was 404.7 ps, and 85 and then 14 gates were delayed.
+8. The tree buffers are legalized.
+
+The repair stage after the tree (``flow/4_2_repair.tcl``) reorders each scan chain so that flops
+on one clock leaf follow each other, gives each tie load a tie cell of its own, repairs setup
+with a 10 ps margin, and repairs hold with a 15 ps margin at SS and FF, with ``scan_en`` free so
+that the shift paths are repaired too.
+
+With the SRAM clock gates, each macro's clock arrives one gate later than in release 1.1. That
+takes time from the read paths out of the macros and makes the 50 ps hold at the macro inputs
+harder to meet. Each chip enable must now also meet the setup of its gate's latch. No layout has
+been built with the gates, so none of this is measured yet.
+
+Clock arrival on the final layout of release 1.1, late at SS and early at FF, in ps (run 20):
+
+==========  ==================  =====  =======  =======  =======
+Clock       Pins                Count  SS mean  SS skew  FF skew
+==========  ==================  =====  =======  =======  =======
+core_clk    ungated registers   2,146  402.4    39.8     21.8
+core_clk    gated registers     7,645  400.8    85.5     51.7
+core_clk    SRAM clock pins     8      416.5    16.8     9.8
+core_clk    all                 9,799  401.2    85.5     51.7
+hclk        registers           331    143.4    17.4     8.7
+==========  ==================  =====  =======  =======  =======
+
+The skew of ``core_clk`` misses the project's aim of 50 ps, and the gated registers carry the
+excess. It is not a limit of the specification's, and setup and hold are signed off with it. The
+port registers lie within 22.2 ps of the mean arrival against the 45.5 ps that the port budgets
+allow, and the clock slew at TT is 23.8 ps against 60 ps (sign-off clocks check, run 20).
+
 Modes
 -----
 
@@ -428,13 +518,14 @@ func     core_clk 909 ps, hclk 2.5 ns         scan_en = 0, test_mode = 0
 shift    both at 10 ns                        scan_en = 1, test_mode = 1
 =======  ===================================  ==============================================
 
-Full scan covers every flop except the reset synchronizers, in 16 chains: 15 on ``core_clk`` and
-one on ``hclk``, so no chain mixes clocks. Clock gates are ICG cells behind ``clock_gate``, on
-each lane stage, on each state element and pipeline stage of the linear layer, and on the wide
-registers of the stack sequencer and the egress formatter, with the test enable on
-``test_mode``.
-ASAP7 scan flops have only an inverted output, so the chains invert, and the scan shift
-simulation allows for it.
+Full scan covers every flop except the two of the core reset synchronizer (``u_core_reset``), in
+16 chains: 15 on ``core_clk`` and one on ``hclk``, so no chain mixes clocks. Release 1.1 has
+chains of 331 to 654 flops (run 20). Clock gates are ICG cells behind ``clock_gate``, on each lane
+stage, on each state element and pipeline stage of the linear layer, on the wide registers of the
+stack sequencer and the egress formatter, and, after release 1.1, ahead of the clock pin of each
+of the eight SRAM macros (section `Memories`_). Every gate has its test enable on ``test_mode``,
+so in test mode every flop and every macro is clocked in every cycle. ASAP7 scan flops have only
+an inverted output, so the chains invert, and the scan shift simulation allows for it.
 
 Timing budgets
 --------------
@@ -450,7 +541,8 @@ The read takes 218 ps in the Liberty and 240 ps with its 10% derate. With about 
 across half the long axis, 29 ps of setup (the macro output is fast) and 27 ps of uncertainty,
 it needs about 396 ps of the
 909 ps. The ingress and stack reads cross the long axis, so the wire figure is checked after
-placement.
+placement. With the SRAM clock gates, the delay of each macro's gate also comes off this budget
+(section `Clock tree`_).
 
 =============  =======================  ===================================================
 Interface      Budget outside (func)    Left inside the block
@@ -485,10 +577,15 @@ cells after the clock tree and hold repair       98,088            run 10
 hold buffers among them                          13,084            run 10
 cells on the routed layout                       100,085           run 10
 hold buffers among them                          14,700            run 10
+synthesized cells, macros aside                  79,689            run 20, release 1.1
+cells on the final layout                        93,803            run 20, release 1.1
+cell area on the final layout                    12,635 um2        run 20, release 1.1
+utilization on the final layout                  60.2%             run 20, release 1.1
 ===============================================  ================  ==========================
 
 The placements, the clock trees and the routing passes are recorded in ``runs/``, and the
-figures above are those of the frozen RTL.
+figures above are those of the frozen RTL. Synthesis keeps the flip-flops under their RTL names
+from run 11 on, which gives a few more cells than run 08. The SRAM clock gates add eight cells.
 
 Floorplan
 ---------
@@ -504,15 +601,21 @@ stage takes these figures as given, and the sign-off configuration holds them as
 with the flip-flops under their RTL names covers 9,852 um2 of cells, which would have
 given the core one more row, so the starting utilization is now 53.1%.
 
+The sketch shows the macros and, between them, where the units lie on the final layout of run
+20.
+
 ::
 
    north: core_clk, core_rst_n between ST1 and DF, hclk, AHB, cfg_irq east of DF     y=162
    +-------------------------------------------------------------------------------+
-   |    |    |    | ST0 >| ch | ST1 >| ch | DF  >|                                 |
-   |    |    |    |      |    |      |    |      |                                 |
-   |IN0>|disp|<IN1    lane 0    state, linear layer,                  formatter |<EG|
-   |    |    |    |             round sequencer                                  |   |
-   |    |    |    | ST2 >| ch | ST3 >|   lane 1, round constants                 |
+   |   lane 1     | ST0 >| ch | ST1 >| ch | DF  >|  lane 1, AHB configuration      |
+   |              |      |    |      |    |      |                                 |
+   |    |    |    |   stack and context      round             lane 0              |
+   |IN0>|disp|<IN1|   sequencers             sequencer                         |   |
+   |    |    |    |                                                  formatter |<EG|
+   |    |    |    |              linear layer                                  |   |
+   | dispatcher,  | ST2 >| ch | ST3 >|                                             |
+   | linear layer |      |    |      |        linear layer                         |
    +-------------------------------------------------------------------------------+
    south: scan                                                                   y=0
 
@@ -544,11 +647,6 @@ pins only when they lie on the M4 track grid. Each macro is therefore moved by w
 the south row, down elsewhere) from its first position until its pins are on the tracks, which
 gives the y positions in the table.
 
-Lane 1 and the round constants sit south-east of ST3 so that the centre band starts near 50%
-utilization. After the first placement (before timing repair) the centre band was at 57%, the
-south-east region at 37% and the ingress band at 24%. Ingress and stack reads travel along the
-long axis and their timing is budgeted above.
-
 The stream ports cross IN0 and EG on M6, the first horizontal layer above the macros' M1 to M4
 blockages (M5 and M7 are vertical). Ingress (260 pins) is on the west edge over the span of IN0,
 egress (268 pins) on the east edge over the span of EG, ``core_clk`` and ``core_rst_n`` on the
@@ -556,34 +654,180 @@ north edge between ST1 and DF, ``hclk``, ``hresetn``, AHB and ``cfg_irq`` (89 pi
 edge east of DF, and scan (34 pins) on the south edge. ``flow/2_5_pins.tcl`` places them on
 tracks clear of the power straps. The integration notes give their spans.
 
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+No stage of the flow of release 1.1 sets a region, fence or guide for any unit. The macros are
+fixed by ``flow/2_2_macros.tcl``, which adds only the soft blockages in the narrow gaps, and
+global placement (``flow/3_1_global.tcl``) is timing-driven at a target density of 0.50, so the
+units lie where the placer puts them. The first floorplan put lane 1 and the round constants
+south-east of ST3, to start the centre band near 50% utilization, but no script ever placed them
+there, and the linear layer took that region instead. On run 20's final layout the units lie as
+follows:
+
+* The linear layer, the largest unit, fills the south-east quarter, the lower half of the centre
+  band and the channels of the south row, and reaches into the south-west corner below the
+  ingress macros.
+* Lane 0 lies in one piece east of centre, between DF and the linear layer, and reaches east to
+  the north end of EG.
+* Lane 1 is in two parts about 200 um apart. One part is in the north-west corner above the
+  ingress macros IN0 and IN1 and west of ST0, and the other in the north-east corner east of DF,
+  beside the configuration block. A few of its cells sit in the channels of the north row.
+* The stack and context sequencers are in the west of the centre band below ST0 and ST1, with
+  the round sequencer east of them.
+* The dispatcher is in the channel between IN0 and IN1 and in the south-west corner, the
+  formatter against the west side of EG, and the configuration block in the north-east corner
+  under the fabric pins.
+* The round constants are logic without registers of their own. The unit picture counts their
+  cells with the registers that they feed, so their place is not shown apart.
+
+Run 11 is the first run whose record shows lane 1 in two parts, and it is so in every unit
+picture since (runs 12, 14 and 20). On run 20's final layout
+lane 1's stage spread is 84.6 ps against lane 0's 51.9 ps (run 20), and after placement it is
+over the limit (section `S-box lane`_). Three of run 20's five worst setup paths at SS run
+from the linear layer's operand registers into lane 1's operand registers, with 2.5 to 3.3 ps of
+slack. The cells fill 60.2% of the core on the final layout (run 20).
+
+The macro table above holds as placed, and so do the channels, the halos and the pin sides.
+Ingress and stack reads travel along the long axis and their timing is budgeted above.
+
 Power
 -----
 
 VDD and VSS use the kit's M1 and M2 rails, straps on M5 and M6 at a 5.4 um pitch (over the
-macros too, to reach their M4 pins), sparse M7 straps (0.544 um wide at a 21.6 um pitch) and a
-mesh on M8 and M9 at 21.6 um whose M9 straps (1.6 um wide) are the block's supply pins. In ASAP7,
-M6 and M8 both run east to west, so the M8 mesh cannot reach the M6 straps without the M7 straps
-between them, which take about 5% of the M7 tracks. Signals stay on M1 to M7. Static IR drop is
-held to 3% of the supply on each rail, about 21 mV at 0.7 V, assuming 3 mW for each macro (24 mW
-for the eight). The logic power for the IR analysis comes from the activity of the sustained
-workload.
+macros too, to reach their M4 pins), M7 straps 0.544 um wide at a 21.6 um pitch over the cells
+and a 5.4 um pitch over the macros, M8 straps 1.6 um wide with one of each rail every 10.4 um,
+and M9 straps 1.0 um wide with one of each rail every 5.4 um, which are the block's supply pins
+(``flow/2_4_pdn.tcl``). In ASAP7, M6 and M8 both run east to west, so the M8 straps cannot reach
+the M6 straps without the M7 straps between them, which take about 5% of the M7 tracks over the
+cells. Signals stay on M1 to M7. Static IR drop is held to 3% of the supply on each rail, about
+21 mV at 0.7 V, assuming 3 mW for each macro (24 mW for the eight). The logic power for the IR
+analysis comes from the activity of the sustained workload. The sign-off ir check of release 1.1
+gives 2.00% on VDD and 1.56% on VSS (run 20).
+
+Routing and ECO
+---------------
+
+Global routing (``flow/5_1_global_route.tcl``) routes signals on M2 to M7, M7 being the top
+signal layer, and clocks on M4 to M7, close to the M5 wire that the tree was estimated on. It
+takes the tree's non-default rules off the clock nets, routes the 10% most critical nets first
+and weighs wire resistance. It then repairs on the routed wires, with an incremental reroute
+after each repair:
+
+1. slew and capacitance with a 20% margin, with ``scan_en`` and ``test_mode`` freed from case
+   analysis, since the repair passes over nets under it,
+2. setup with a 5 ps margin, at most 500 iterations,
+3. slew and capacitance again, over the cells that the setup repair added or moved,
+4. slew and capacitance once more, in up to three rounds, while any pin on the rerouted wires
+   is over the limit.
+
+Hold is not repaired at this stage, because hold buffers placed here cost setup (run 10). It is
+repaired after the tree and again in the ECO stage. Detailed routing (``flow/5_2_route.tcl``)
+routes on the same layers from the global routes to convergence and checks antennas.
+
+By default the ECO stage (``flow/6_1_eco.tcl``) changes only the threshold voltage of cells on
+the routed layout, which keeps every cell's outline, pins and wires. A child session extracts
+the routed layout and lets the resizer pick Vt swaps for setup, and the stage makes them by
+swapping masters, because the resizer's own swaps dropped the wires of the swapped cells' nets.
+Extraction also drops the router's patches, so the stage never saves an extracted database.
+The stage then makes its own swaps:
+
+* scan flops one Vt faster at both ends of paths that miss setup (the flow's don't-use list
+  keeps every resizer pass off the scan flops),
+* cells one Vt slower along paths under the 5 ps hold margin,
+* clock buffers on the clock branches of a failing path's flops one Vt faster or slower, to
+  move its launch or capture edge,
+* the drivers of pins over the slew limit one Vt faster.
+
+A swap stays only if it improves what it is for and leaves the other check at or above its
+margin (10 ps for setup, 5 ps for hold), or no worse than before. The setup and the hold rounds
+repeat as passes, at most three of each, while a pass makes a swap and the worst slack of that
+kind is under its margin. Two further branches exist and are off by default: a buffer halfway
+along each net whose far pins are over the slew limit (``ECO_PATCH=1``), and a full repair with
+a new detailed route of the whole die (``ECO_REROUTE=1``), which ended setup at -32.6 ps in
+run 17. The final stage (``flow/6_final.tcl``) places fillers of each Vt, writes the database,
+DEF and netlists, and extracts once, since the kit has one set of extraction rules.
+
+Setup WNS at SS and hold WNS at FF through the stages of release 1.1, in ps (run 20):
+
+==================================  ============  ==========
+Stage                               Setup (SS)    Hold (FF)
+==================================  ============  ==========
+tree and its repair                 -14.8         +14.9
+global route, before its repairs    -33.8         +7.2
+global route, after its repairs     -39.5         -18.4
+detailed route, extracted           -56.3         -11.7
+ECO, 401 resizer Vt swaps           -23.0         -11.7
+ECO, 23 scan flops to SLVT          +2.1          -11.7
+ECO, first hold pass                +2.1          -4.4
+ECO, second and third hold passes   +2.1          +3.9
+==================================  ============  ==========
+
+In run 20 the global route had no overflow, and its last slew round inserted 2 buffers and left
+no pin over the limit. Detailed routing converged to no violation in nine iterations (36,307
+after the first) in 77 minutes on eight threads, with 965,857 um of wire. The ECO stage swapped
+23 scan flops for setup, 72 cells for hold, 9 clock buffers and 2 slew drivers. The margins are
+thin, and a change anywhere before the ECO stage gives a new route, on which the same passes can
+end on either side of zero.
 
 Sign-off
 --------
 
 The design has one level, ``smu``, with top module ``smu_top``. Its configuration is
 ``signoff/smu.toml``, which includes the locked limits in ``signoff/smu.limits.toml``. Corners are
-the kit's SS (0.63 V, 100 C), TT and FF, with 5% OCV. Setup is checked at SS and hold at SS and
-FF, in both modes.
+the kit's SS (0.63 V, 100 C), TT and FF, with 5% OCV. Setup and hold are checked at every corner
+in both modes, on the final layout with extracted parasitics and propagated clocks.
 
-The project's own scripts measure what the sign-off command does not: the lane latency, the
-stage balance, the fanout after cloning (at most 32 sinks for any register in the lanes, the
-linear layer or the stall path), the SLVT share (at most 28% of cells), the utilization, the pin
-sides, the scan shift through every chain and the four-state reset simulation.
+The testbench has nine runs: ``workload`` (the sustained workload, which measures the throughput
+and gives the activity for power), ``batches``, ``errors``, ``backpressure``, ``config``,
+``core_reset``, ``fabric_reset``, ``both_resets`` and ``reset_sweep``.
 
-So far the unit tests, the testbench's eight runs and the flow through placement have been run.
-The sign-off bench check passes the eight runs and gives 106.84 cycles a compression. The early
-sign-off check on the placed database is partial, with the lock, placement, constraint,
-exception and SDC checks passing in both modes. The clock tree, routing, the full sign-off run
-and the scripts above on a routed database have not been run yet. Every timing and power figure
-through a macro rests on the typical-only SRAM views and is an estimate.
+Release 1.1 (commit 2e5a235) was built by run 20 with ``make signoff`` from an empty build
+folder. The whole sign-off run ended SIGNOFF PASS with 28 checks passed, none failed or open,
+and the pending list empty, and the release bars (``make release``) on the same files passed
+with 29 checks. The figures of run 20 that the other sections do not give are:
+
+==================================  ==========================================  ==============
+Check                               Run 20                                      Limit
+==================================  ==========================================  ==============
+setup, func                         +2.1 ps at SS, +143.6 at TT, +206.2 at FF   0
+setup, shift                        +376.5 ps at SS                             0
+hold, func                          +20.6 ps at SS, +11.0 at TT, +3.9 at FF     0
+hold, shift                         +20.6 ps at SS, +9.8 at TT, +3.9 at FF      0
+slew                                no pin over, worst 319.3 ps at SS           320 ps
+capacitance                         no pin over                                 Liberty limits
+routing                             no router violation                         none
+DRC                                 passed on the 89 of 442 windows that the    none
+                                    check draws
+LVS                                 passed, with metal traced to cell pins      none
+coverage                            99.8% of lines, 98.7% of branches           90%
+mutants caught, all and control     29 of 30 and 20 of 20                       85% and 70%
+==================================  ==========================================  ==============
+
+The surviving mutant is proved equivalent. The project's own scripts measure what the sign-off
+command does not, and all passed on run 20's final layout:
+
+* the lane latency, 10 cycles on 3,820 random and edge operands,
+* the stage balance (section `S-box lane`_),
+* the fanout after cloning, at most 32 sinks for any register in the lanes, the linear layer or
+  the stall path, with 32 the largest,
+* the SLVT share, 5.3% of cells (4,957 of 93,803) against at most 28%,
+* the floorplan targets: utilization, keep-outs, pin sides, macro orientation, chains and
+  routing layers,
+* the scan shift through all 16 chains,
+* the four-state reset simulation, which runs on a flat Verilog copy elaborated by Yosys,
+  because Icarus cannot read some of the RTL's SystemVerilog forms,
+* the clock slew, which has nothing to judge, because the constraints set no limit on clock
+  paths.
+
+Some checks are partial. The DRC check draws 89 of the die's 442 windows, and the others were not
+checked. The kit has no antenna rules, so no antenna check is made, and no LVS deck, so LVS
+traces metal to cell pins. Every timing and power figure through a macro rests on the
+typical-only SRAM views with a 10% derate and is an estimate, and the GDS holds the SRAMs as
+empty cells.
+
+The SRAM clock gates (section `Memories`_) came after release 1.1. On the RTL with them
+(commit 2ab69c3) the sign-off bench check passes all nine runs and measures the same 106.84
+cycles a compression.
+The flow, the rest of the sign-off and the own scripts have not been run on that RTL, so every
+layout, timing and power figure in this document is release 1.1's.
