@@ -135,19 +135,7 @@ puts "cts: [dict size $sram_clocks] SRAM clock gates set aside and sized up"
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Find the port at the root of a clock net, through tree buffers only
-proc tree_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
+source flow/clock_balance.tcl
 
 # Find the leaf nets of the ungated register tree of each clock: buffer-driven, with flops on them
 set leaves {}
@@ -202,123 +190,25 @@ read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 estimate_parasitics -placement
 report_slack
 
-# Delay the clock gates whose registers clock early, one buffer at each gate's clock input
-# a round, against the median arrival of the ungated registers of core_clk at SS
-proc clock_arrival {iterm} {
-  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-proc gate_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend sinks {*}[gate_sinks [[$inst findITerm Y] getNet]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-set ungated {}
-foreach leaf [dict get $leaves core_clk] {
-  foreach iterm [[lindex $leaf 0] getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [$iterm isClocked]} {
-      lappend ungated [clock_arrival $iterm]
-    }
-  }
-}
-set ungated [lsort -real $ungated]
-set target [lindex $ungated [expr {[llength $ungated] / 2}]]
-puts [format "cts: median ungated core_clk arrival %.1f ps over %d registers" $target [llength $ungated]]
-
-# Move the clock gates whose registers clock late onto a nearby tree net that arrives earlier.
-# The tree builder balances the gates' subtrees coarsely, with delay buffers on whole branches,
-# so gates with deeper subtrees below such a branch clock their registers up to 60 ps late.
-proc tree_net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [clock_arrival $iterm] }
-  }
-  return ""
-}
-proc ungated_tree_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [tree_root $net] ne "core_clk"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend nets [list $net [$iterm getInst]]
-      }
-    }
-  }
-  return $nets
-}
-set advance_step 12.0
-set advance_radius 30.0
-set advanced 0
+# Balance the clock gates against the median arrival of the ungated registers of core_clk at SS.
+# With CLOCK_BALANCE=1, gates whose registers clock late first move to an earlier tree net: the
+# tree builder balances the gates' subtrees coarsely, with delay buffers on whole branches.
+set target [ungated_median core_clk]
 if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
   for {set round 1} {$round <= 3} {incr round} {
-    set candidates [ungated_tree_nets]
-    set moves {}
-    foreach gate [$block getInsts] {
-      if {![string match ICG* [[$gate getMaster] getName]]} continue
-      set sinks [gate_sinks [[$gate findITerm GCLK] getNet]]
-      if {![llength $sinks]} continue
-      set arrivals [lmap sink $sinks {clock_arrival $sink}]
-      set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
-      if {$late <= $advance_step} continue
-      set clock_pin [$gate findITerm CLK]
-      set wanted [expr {[clock_arrival $clock_pin] - $late}]
-      lassign [$gate getLocation] x y
-      set best ""
-      foreach candidate $candidates {
-        lassign $candidate net driver
-        if {$net eq [$clock_pin getNet]} continue
-        lassign [$driver getLocation] bx by
-        set distance [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]
-        if {$distance > $advance_radius} continue
-        set arrival [tree_net_arrival $net]
-        if {$arrival eq ""} continue
-        set miss [expr {abs($arrival + 0.2 * $distance - $wanted)}]
-        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
-      }
-      if {$best eq "" || [lindex $best 0] >= $late} continue
-      lappend moves [list $clock_pin [lindex $best 1]]
-    }
-    foreach move $moves {
-      lassign $move clock_pin net
-      $clock_pin disconnect
-      $clock_pin connect $net
-      incr advanced
-    }
+    set moved [advance_gates $target 12.0 30.0]
     estimate_parasitics -placement
-    puts "cts: advance round $round, [llength $moves] clock gates moved to an earlier tree net"
-    if {![llength $moves]} break
+    puts "cts: advance round $round, $moved clock gates moved to an earlier tree net"
+    if {!$moved} break
   }
 }
-set delay_cell BUFx4_ASAP7_75t_L
-set delay_step 12.0
-set delayed 0
+
+# Delay the gates whose registers clock early, one buffer at each gate's clock input a round
 for {set round 1} {$round <= 4} {incr round} {
-  set early {}
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set sinks [gate_sinks [[$gate findITerm GCLK] getNet]]
-    set arrivals [lmap sink $sinks {clock_arrival $sink}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$target - $mean > $delay_step} { lappend early $gate }
-  }
-  foreach gate $early {
-    set clock_pin [$gate findITerm CLK]
-    lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell $delay_cell -net [[$clock_pin getNet] getName] \
-      -load_pins [list "[$gate getName]/CLK"] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name "clock_delay_${round}_$delayed" -net_name "clock_delay_net_${round}_$delayed"
-    incr delayed
-  }
+  set delayed [delay_gates $target 12.0 BUFx4_ASAP7_75t_L clock_delay]
   estimate_parasitics -placement
-  puts "cts: delay round $round, [llength $early] clock gates delayed by one buffer"
-  if {![llength $early]} break
+  puts "cts: delay round $round, $delayed clock gates delayed by one buffer"
+  if {!$delayed} break
 }
 report_slack
 

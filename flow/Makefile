@@ -9,6 +9,15 @@ RTL_FILES ?= $(filter-out %_tb.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 THREADS ?= 8
 export PROJECT_ROOT FLOW_BUILD RTL_FILES THREADS
 
+# Flow options under trial, off by default: a region for each lane at global placement, clock
+# gates balanced after the tree and on the global routes, and the signal wire estimate before
+# routing scaled by the extracted route's resistance and capacitance (for example "1.08 1.25")
+LANE_REGIONS ?= 0
+CLOCK_BALANCE ?= 0
+WIRE_RC_SCALE ?=
+export LANE_REGIONS CLOCK_BALANCE WIRE_RC_SCALE
+FLOW_OPTIONS := LANE_REGIONS=$(LANE_REGIONS) CLOCK_BALANCE=$(CLOCK_BALANCE) WIRE_RC_SCALE=$(WIRE_RC_SCALE)
+
 # CPU list for taskset, for example CPUS=0-7; empty leaves the tools unpinned
 CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
@@ -42,12 +51,12 @@ route: $(FLOW_BUILD)/5_2_route.odb
 final: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/clock_final.txt \
   $(FLOW_BUILD)/reports/6_final_layout.png
 
-# A stamp holds the checksums of a step's sources and is rewritten only when they change,
-# so a step runs again when the content of its sources changes, not their dates.
+# A stamp holds the checksums of a step's sources and the flow options, and is rewritten only
+# when they change, so a step runs again when their content changes, not their dates.
 define stamp
 $(STAMPS)/$(1).sum: FORCE
 	@mkdir -p $(STAMPS)
-	@sha1sum $(2) > $$@.new
+	@{ sha1sum $(2); echo "options: $(FLOW_OPTIONS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) sources changed"; fi
 endef
 
@@ -81,9 +90,9 @@ $(eval $(call stage,3_1_global,$(FLOW_BUILD)/2_6_scan.odb,$(SDC)))
 $(eval $(call stage,3_2_clone,$(FLOW_BUILD)/3_1_global.odb,$(SDC) $(PROJECT_ROOT)/flow/clone.tcl))
 $(eval $(call stage,3_3_stitch,$(FLOW_BUILD)/3_2_clone.odb,$(SDC)))
 $(eval $(call stage,3_4_place,$(FLOW_BUILD)/3_3_stitch.odb,$(SDC)))
-$(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_place.odb,$(SDC) $(PROJECT_ROOT)/flow/clone.tcl))
+$(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_place.odb,$(SDC) $(PROJECT_ROOT)/flow/clone.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl))
 $(eval $(call stage,4_2_repair,$(FLOW_BUILD)/4_1_cts.odb,$(SDC)))
-$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_repair.odb,$(SDC)))
+$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_repair.odb,$(SDC) $(PROJECT_ROOT)/flow/clock_balance.tcl))
 $(eval $(call stage,5_2_route,$(FLOW_BUILD)/5_1_global_route.odb,$(SDC)))
 $(eval $(call stage,6_1_eco,$(FLOW_BUILD)/5_2_route.odb,$(SDC)))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/6_1_eco.odb,$(SDC)))

@@ -76,6 +76,14 @@ proc load_timing {corners {sdc ""}} {
     }
   }
   source $::platform/setRC.tcl
+
+  # Scale the signal wire estimate before routing by the extracted route's resistance and
+  # capacitance against it (WIRE_RC_SCALE="resistance capacitance"), from the correlation report
+  if {[info exists ::env(WIRE_RC_SCALE)] && $::env(WIRE_RC_SCALE) ne ""} {
+    lassign $::env(WIRE_RC_SCALE) resistance_scale capacitance_scale
+    set_wire_rc -signal -resistance [expr {3.23151e-2 * $resistance_scale}] -capacitance [expr {1.73323e-1 * $capacitance_scale}]
+    puts "stage $::env(STAGE): signal wire estimate scaled by $resistance_scale in resistance and $capacitance_scale in capacitance"
+  }
   set_dont_use $::dont_use_cells
   set_dont_use $::recovery_cells
   read_sdc [expr {$sdc eq "" ? "$::env(PROJECT_ROOT)/constraints/func.sdc" : $sdc}]
