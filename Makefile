@@ -13,17 +13,19 @@ SIGNOFF_CONFIG := signoff/smu.toml
 SIGNOFF_ARGS ?=
 PLACED_DB := build/flow/3_4_place.odb
 
-.PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test \
+.PHONY: ci units model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test sram-clock-test \
         bench mutant-proofs place check-floorplan early signoff clean flow-final signoff-full own-checks \
         scan-shift reset-state slvt-share clock-slew floorplan-db lane-stages cell-count fanout regions \
         stage-slack-report cloning-report unit-picture release manifest
 
-# Continuous integration: every step runs, and the summary line counts them
+# Continuous integration: every step runs, and the summary line counts them.
+# The flow and its checks, the bench, the proofs and the unit tests run side by side.
 ci:
-	scripts/run_steps.sh model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test bench mutant-proofs place check-floorplan early
+	scripts/run_steps.sh place check-floorplan early -- bench -- mutant-proofs -- \
+	  model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test sram-clock-test
 
 # Unit tests
-units: model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test
+units: model-tests crosscheck schedule lane-test perm-test stack-test config-test ingress-test sram-clock-test
 
 model-tests:
 	python3 -m pytest -q tests/model
@@ -49,9 +51,12 @@ config-test:
 ingress-test:
 	tests/ingress/run.sh
 
+sram-clock-test:
+	tests/sram_clock/run.sh
+
 # Testbench and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Equivalence proofs of the mutants that no testbench run can catch
 mutant-proofs:
