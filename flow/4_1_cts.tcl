@@ -196,19 +196,21 @@ report_slack
 set target [ungated_median core_clk]
 if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
   for {set round 1} {$round <= 3} {incr round} {
-    set moved [advance_gates $target 12.0 30.0]
+    set moves [plan_advances $target 12.0 30.0]
+    apply_advances $moves
     estimate_parasitics -placement
-    puts "cts: advance round $round, $moved clock gates moved to an earlier tree net"
-    if {!$moved} break
+    puts "cts: advance round $round, [llength $moves] clock gates moved to an earlier tree net"
+    if {![llength $moves]} break
   }
 }
 
 # Delay the gates whose registers clock early, one buffer at each gate's clock input a round
 for {set round 1} {$round <= 4} {incr round} {
-  set delayed [delay_gates $target 12.0 BUFx4_ASAP7_75t_L clock_delay]
+  set early [plan_delays $target 12.0]
+  apply_delays $early BUFx4_ASAP7_75t_L clock_delay
   estimate_parasitics -placement
-  puts "cts: delay round $round, $delayed clock gates delayed by one buffer"
-  if {!$delayed} break
+  puts "cts: delay round $round, [llength $early] clock gates delayed by one buffer"
+  if {![llength $early]} break
 }
 report_slack
 

@@ -41,14 +41,16 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
   source flow/clock_balance.tcl
   set target [ungated_median core_clk]
   for {set round 1} {$round <= 3} {incr round} {
+    set moves [plan_advances $target 12.0 30.0]
+    set early [plan_delays $target 12.0]
+    if {![llength $moves] && ![llength $early]} break
     global_route -start_incremental
-    set moved [advance_gates $target 12.0 30.0]
-    set delayed [delay_gates $target 12.0 BUFx4_ASAP7_75t_L clock_delay_route]
+    apply_advances $moves
+    apply_delays $early BUFx4_ASAP7_75t_L clock_delay_route
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_clock_$round.rpt
     estimate_parasitics -global_routing
-    puts "route: clock balance round $round, $moved gates moved earlier and $delayed delayed"
-    if {$moved + $delayed == 0} break
+    puts "route: clock balance round $round, [llength $moves] gates moved earlier and [llength $early] delayed"
   }
   report_slack
 }

@@ -94,10 +94,11 @@ proc ancestor_nets {iterm levels} {
   return $nets
 }
 
-# Move each gate whose sinks clock more than step ps late onto the tree net, among those within
-# the radius and the three above it, whose arrival best matches what the gate needs. Returns the
-# number of gates moved; the caller updates the parasitics.
-proc advance_gates {target step radius} {
+# Plan to move each gate whose sinks clock more than step ps late onto the tree net, among those
+# within the radius and the three above it, whose arrival best matches what the gate needs.
+# Returns pairs of clock pin and net. Plans are made before any change, since the timer's
+# parasitics must not be read while global routing is incremental.
+proc plan_advances {target step radius} {
   set candidates [ungated_tree_nets core_clk]
   set moves {}
   foreach gate [clock_gates] {
@@ -120,23 +121,29 @@ proc advance_gates {target step radius} {
     if {$best eq "" || [lindex $best 0] >= $late - $step / 2} continue
     lappend moves [list $clock_pin [lindex $best 1]]
   }
+  return $moves
+}
+
+proc apply_advances {moves} {
   foreach move $moves {
     lassign $move clock_pin net
     $clock_pin disconnect
     $clock_pin connect $net
   }
-  return [llength $moves]
 }
 
-# Put one delay buffer at the clock input of each gate whose sinks clock more than step ps early.
-# Returns the number of gates delayed.
-proc delay_gates {target step cell prefix} {
+# Plan one delay buffer at the clock input of each gate whose sinks clock more than step ps early
+proc plan_delays {target step} {
   set early {}
   foreach gate [clock_gates] {
     set late [gate_lateness $gate $target]
     if {$late ne "" && -$late > $step} { lappend early $gate }
   }
-  foreach gate $early {
+  return $early
+}
+
+proc apply_delays {gates cell prefix} {
+  foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     lassign [$gate getLocation] x y
     set index [incr ::clock_delay_count]
@@ -144,6 +151,5 @@ proc delay_gates {target step cell prefix} {
       -load_pins [list "[$gate getName]/CLK"] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name "${prefix}_$index" -net_name "${prefix}_net_$index"
   }
-  return [llength $early]
 }
 set ::clock_delay_count 0
