@@ -46,7 +46,7 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
     if {![llength $moves] && ![llength $early]} break
     global_route -start_incremental
     apply_advances $moves
-    apply_delays $early BUFx4_ASAP7_75t_L clock_delay_route
+    add_delays $early BUFx4_ASAP7_75t_L clock_delay_route
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_clock_$round.rpt
     estimate_parasitics -global_routing

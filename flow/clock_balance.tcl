@@ -152,4 +152,26 @@ proc apply_delays {gates cell prefix} {
       -buffer_name "${prefix}_$index" -net_name "${prefix}_net_$index"
   }
 }
+
+# The same by database edits, which an incremental global route follows. Within one,
+# insert_buffer stopped the stage with EST-0104.
+proc add_delays {gates cell prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set index [incr ::clock_delay_count]
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    set delayed [odb::dbNet_create $block "${prefix}_net_$index"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
 set ::clock_delay_count 0
