@@ -190,21 +190,9 @@ read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 estimate_parasitics -placement
 report_slack
 
-# Balance the clock gates against the median arrival of the ungated registers of core_clk at SS.
-# With CLOCK_BALANCE=1, gates whose registers clock late first move to an earlier tree net: the
-# tree builder balances the gates' subtrees coarsely, with delay buffers on whole branches.
+# Delay the clock gates whose registers clock early against the median arrival of the ungated
+# registers of core_clk at SS, one buffer at each gate's clock input a round
 set target [ungated_median core_clk]
-if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
-  for {set round 1} {$round <= 3} {incr round} {
-    set moves [plan_advances $target 12.0 30.0]
-    apply_advances $moves
-    estimate_parasitics -placement
-    puts "cts: advance round $round, [llength $moves] clock gates moved to an earlier tree net"
-    if {![llength $moves]} break
-  }
-}
-
-# Delay the gates whose registers clock early, one buffer at each gate's clock input a round
 for {set round 1} {$round <= 4} {incr round} {
   set early [plan_delays $target 12.0]
   apply_delays $early BUFx4_ASAP7_75t_L clock_delay

@@ -34,27 +34,6 @@ estimate_parasitics -global_routing
 report_slack
 puts "route: global routing done at [expr {[clock seconds] - $stage_start}] s"
 
-# Balance the clock gates again on the routed clock wires. On run 20's route one leaf net of 54 um
-# took 34 ps instead of the tree's 6 ps estimate, and the 464 registers below it clocked 48 ps
-# later than after the tree, which made most of the final layout's 85.5 ps of skew.
-if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
-  source flow/clock_balance.tcl
-  set target [ungated_median core_clk]
-  for {set round 1} {$round <= 3} {incr round} {
-    set moves [plan_advances $target 12.0 30.0]
-    set early [plan_delays $target 12.0]
-    if {![llength $moves] && ![llength $early]} break
-    global_route -start_incremental
-    apply_advances $moves
-    add_delays $early BUFx4_ASAP7_75t_L clock_delay_route
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_clock_$round.rpt
-    estimate_parasitics -global_routing
-    puts "route: clock balance round $round, [llength $moves] gates moved earlier and [llength $early] delayed"
-  }
-  report_slack
-}
-
 # Repair slew and capacitance on the routed wires, then setup, rerouting what moved. The
 # margins allow for the extracted wires: on run 12's route, nets of 5 fF and more had 1.39 times
 # the placement estimate's capacitance, and about 120 pins outside the clock gates' enables

@@ -9,14 +9,13 @@ RTL_FILES ?= $(filter-out %_tb.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 THREADS ?= 8
 export PROJECT_ROOT FLOW_BUILD RTL_FILES THREADS
 
-# Flow options under trial, off by default: a region for each lane at global placement, clock
-# gates balanced after the tree and on the global routes, and the signal wire estimate before
-# routing scaled by the extracted route's resistance and capacitance (for example "1.08 1.25")
+# Flow options under trial, off by default: a region for each lane at global placement, and the
+# signal wire estimate before routing scaled by the extracted route's resistance and capacitance
+# (for example "1.08 1.25")
 LANE_REGIONS ?= 0
-CLOCK_BALANCE ?= 0
 WIRE_RC_SCALE ?=
-export LANE_REGIONS CLOCK_BALANCE WIRE_RC_SCALE
-FLOW_OPTIONS := LANE_REGIONS=$(LANE_REGIONS) CLOCK_BALANCE=$(CLOCK_BALANCE) WIRE_RC_SCALE=$(WIRE_RC_SCALE)
+export LANE_REGIONS WIRE_RC_SCALE
+FLOW_OPTIONS := LANE_REGIONS=$(LANE_REGIONS) WIRE_RC_SCALE=$(WIRE_RC_SCALE)
 
 # CPU list for taskset, for example CPUS=0-7; empty leaves the tools unpinned
 CPUS ?=
@@ -92,7 +91,7 @@ $(eval $(call stage,3_3_stitch,$(FLOW_BUILD)/3_2_clone.odb,$(SDC)))
 $(eval $(call stage,3_4_place,$(FLOW_BUILD)/3_3_stitch.odb,$(SDC)))
 $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_place.odb,$(SDC) $(PROJECT_ROOT)/flow/clone.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl))
 $(eval $(call stage,4_2_repair,$(FLOW_BUILD)/4_1_cts.odb,$(SDC)))
-$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_repair.odb,$(SDC) $(PROJECT_ROOT)/flow/clock_balance.tcl))
+$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_repair.odb,$(SDC)))
 $(eval $(call stage,5_2_route,$(FLOW_BUILD)/5_1_global_route.odb,$(SDC)))
 $(eval $(call stage,6_1_eco,$(FLOW_BUILD)/5_2_route.odb,$(SDC)))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/6_1_eco.odb,$(SDC)))

@@ -64,74 +64,6 @@ proc ungated_median {clock} {
   lindex $arrivals [expr {[llength $arrivals] / 2}]
 }
 
-# Tree nets of a clock with a buffer driver and no gate above them
-proc ungated_tree_nets {clock} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [tree_root $net] ne $clock} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend nets [list $net [$iterm getInst] [clock_arrival $iterm]]
-      }
-    }
-  }
-  return $nets
-}
-
-# Nets above a gate's clock pin, up to the given number of tree buffers
-proc ancestor_nets {iterm levels} {
-  set nets {}
-  set net [$iterm getNet]
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
-    lappend nets $net
-  }
-  return $nets
-}
-
-# Plan to move each gate whose sinks clock more than step ps late onto the tree net, among those
-# within the radius and the three above it, whose arrival best matches what the gate needs.
-# Returns pairs of clock pin and net. Plans are made before any change, since the timer's
-# parasitics must not be read while global routing is incremental.
-proc plan_advances {target step radius} {
-  set candidates [ungated_tree_nets core_clk]
-  set moves {}
-  foreach gate [clock_gates] {
-    set late [gate_lateness $gate $target]
-    if {$late eq "" || $late <= $step} continue
-    set clock_pin [$gate findITerm CLK]
-    set wanted [expr {[clock_arrival $clock_pin] - $late}]
-    set ancestors [ancestor_nets $clock_pin 3]
-    lassign [$gate getLocation] x y
-    set best ""
-    foreach candidate $candidates {
-      lassign $candidate net driver arrival
-      if {$net eq [$clock_pin getNet]} continue
-      lassign [$driver getLocation] bx by
-      set distance [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]
-      if {$distance > $radius && [lsearch -exact $ancestors $net] < 0} continue
-      set miss [expr {abs($arrival + 0.2 * $distance - $wanted)}]
-      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
-    }
-    if {$best eq "" || [lindex $best 0] >= $late - $step / 2} continue
-    lappend moves [list $clock_pin [lindex $best 1]]
-  }
-  return $moves
-}
-
-proc apply_advances {moves} {
-  foreach move $moves {
-    lassign $move clock_pin net
-    $clock_pin disconnect
-    $clock_pin connect $net
-  }
-}
-
 # Plan one delay buffer at the clock input of each gate whose sinks clock more than step ps early
 proc plan_delays {target step} {
   set early {}
@@ -153,25 +85,4 @@ proc apply_delays {gates cell prefix} {
   }
 }
 
-# The same by database edits, which an incremental global route follows. Within one,
-# insert_buffer stopped the stage with EST-0104.
-proc add_delays {gates cell prefix} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    set index [incr ::clock_delay_count]
-    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-    set delayed [odb::dbNet_create $block "${prefix}_net_$index"]
-    $delayed setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    lassign [$gate getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-}
 set ::clock_delay_count 0
