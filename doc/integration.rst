@@ -214,6 +214,17 @@ with 3 mW for each of its eight macros and the logic power from the activity of 
 workload. The drops of the chip grid and the block add, so the chip grid must keep its own drop
 to the block pins within the chip's remaining share.
 
+For the chip's power budget, read the block's power by its parts. Release 1.1 draws 90.0 mW at
+TT on the sustained workload, as the sign-off power check gives it (run 20). Of that, 24.0 mW is
+the 3 mW for each macro that the IR analysis assumes and that the check adds on top, and 24.7 mW
+is the SRAM views' own power, almost all of it the 1.345 pJ that each view charges at its clock
+pin on every edge, accessed or not. Both rest on the typical-only SRAM views and are estimates.
+The logic draws the rest: 18.7 mW combinational, 13.1 mW in the clock network and 9.5 mW
+sequential. For eight instances, multiply the logic and the views' own power by eight, and use
+your own macro figure in place of the 3 mW allowance if you have one. The split by unit is in the
+run record Run 20: power and cells of release 1.1. On main after release 1.1 each SRAM's clock is gated by
+its access, which removes most of the views' clock-pin power.
+
 Layers and routing blockage
 ---------------------------
 

@@ -59,6 +59,13 @@ Rows without a record decided nothing new.
    20c  logic depth (frozen)   detail route  -56.3     -4,492      -11.7     n/a       0      n/a         20-release.rst
    20d  logic depth (frozen)   eco (Vt)      2.1       0           3.9       n/a       0      n/a         20-release.rst
    20e  logic depth (frozen)   final         2.1       0           3.9       n/a       0      12,635 um2  20-release.rst
+   21   SRAM clock gates       place         -8.0      -29         9.5       n/a       n/a    n/a         21-sram-clock-gates.rst
+   21b  SRAM clock gates       cts+repair    -28.8     -568        14.8      n/a       n/a    n/a         21-sram-clock-gates.rst
+   21c  SRAM clock gates       global route  -397.5    -127,896    -17.1     7         n/a    n/a         21-sram-clock-gates.rst
+   21d  SRAM clock gates       detail route  -99.0     -31,971     -32.2     n/a       0      n/a         21-sram-clock-gates.rst
+   21e  SRAM clock gates       final, pre-   -99.0     -31,971     -32.2     n/a       0      12,638 um2  21-sram-clock-gates.rst
+                               ECO
+   21G  SRAM clock gates       global route  -82.0     -22,286     -79.5     0         n/a    n/a         21-flow-trials.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -85,6 +92,11 @@ an empty build folder with every stage on the files of commit 2e5a235 (a further
 global route, and the ECO stage's swap rounds repeated as passes); its global-route row is before
 that stage's repairs, its rows from detailed routing on give the hold figure at FF, and its final
 row is the sign-off run's (SIGNOFF PASS).
+Run 21 is ``make signoff`` from an empty build folder on commit 2ab69c3, the SRAM clock gates,
+with commit d21ce83 pulled in before the tree stage; its ECO stage had not finished, and its last
+row is the routed database with fill and extraction, read by a partial sign-off run (hold at
+FF). Row 21G is trial G of runs/21-flow-trials.rst, lane regions with the clock gate moves, from
+run 21's netlist, before the global route's repairs; the other trials are in that record.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

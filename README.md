@@ -30,6 +30,29 @@ Release 1.0 (commit abade71, run 14, runs/14-release.rst) was not signed off: se
 by 23.5 ps on 10 endpoints and 129 pins were over the slew limit. Runs 15 to 19 between the two
 releases are in runs/.
 
+## Main since release 1.1
+
+Main has moved on from release 1.1 and is not signed off. To build release 1.1, check out
+commit 2e5a235 and run `make signoff THREADS=8`.
+
+- Each SRAM wrapper now gates its macro's clock with the macro's chip enable (an RTL change after
+  freeze, for power). The views charge 1.345 pJ at the clock pin on every edge, which was 24.7 mW
+  of release 1.1's 90.0 mW. The change was reviewed on its own (doc/design_review.rst, G1 to G7)
+  and tests/sram_clock checks every macro access against an ungated model. The clock-tree stage
+  sizes the SRAM gates up to ICGx8DC.
+- Run 21, the first full run of it (runs/21-sram-clock-gates.rst), gives 66.6 mW at TT on the
+  sustained workload on its routed database before the ECO stage, with the SRAM views at 1.18 mW.
+  Its timing is not closed there: setup at SS -99.0 ps, hold at FF -32.2 ps, 11 pins over the
+  slew limit, core_clk skew 95.1 ps over the gated registers. Its global route was 360 ps worse
+  than run 20's, with 7 overflowed edges, and its ECO stage had not finished.
+- Flow options under trial, off by default: `LANE_REGIONS=1` holds each lane in one piece during
+  global placement (on run 21's netlist the global route then had no overflow and started at
+  -82.0 ps instead of -397.5 ps), and `WIRE_RC_SCALE="1.08 1.25"` scales the signal wire
+  estimate before routing to the extracted one (runs/21-flow-trials.rst). Moving late clock
+  gates to earlier tree nets was tried and taken out.
+- The figures of release 1.1 by power group and unit and its cells by kind are in
+  runs/20-power-baseline.rst, from scripts/power_breakdown.py and scripts/cell_count.tcl.
+
 ## Targets and results
 
 Timing is func mode with 5% OCV and 27 ps setup uncertainty, on the final layout with extracted
@@ -54,7 +77,7 @@ says otherwise.
 | DRC and LVS | none | passed (DRC on the 89 of 442 windows that the check draws; LVS traces metal to cell pins, as the kit has no LVS deck) | signoff drc and lvs checks |
 | static IR drop | 3% per rail, 3 mW per macro | 2.00% on VDD, 1.56% on VSS | signoff ir check |
 | clock skew, core_clk at SS | at most 50 ps (project target) | 85.5 ps (gated registers 85.5 ps, ungated 39.8 ps; missed); port-register skew 22.2 ps against 45.5 ps and clock slew at TT 23.8 ps against 60 ps (passed) | build/flow/reports/clock_final.txt, signoff clocks check |
-| power | none | 90.0 mW at TT on the sustained workload | signoff power check |
+| power | none | 90.0 mW at TT on the sustained workload: macros 48.7 (the SRAM views' own 24.7, an estimate from typical-only views, and the 3 mW per macro that the specification assumes, 24.0), combinational 18.7, clock network 13.1, sequential 9.5, leakage 1.2 within these (runs/20-power-baseline.rst) | signoff power check, scripts/power_breakdown.py |
 | mutants | 85% of all and 70% of control mutants caught | 29 of 30 and 20 of 20; the survivor is proved equivalent (tests/mutants) | signoff mutants check |
 | coverage | 90% of lines and branches | 99.8% and 98.7% | signoff coverage check |
 | scan | every flop but the reset synchronizer's on a chain | 16 chains of 331 to 654 flops, each shifted through | scripts/scan_shift.sh |
@@ -107,7 +130,8 @@ The floorplan stage takes the outline as given. Synthesis now keeps the flip-flo
 RTL names (79,697 cells, 9,852 um2 of cells), which does not change the RTL.
 The core is inset by 1.08 um on every side. signoff/smu.toml holds these figures as goals, so a
 layout with another outline fails sign-off. From here on an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. The SRAM clock gates are the one change since, with its reason
+from the power figures of release 1.1 and a review of its own.
 
 ## Status
 
@@ -138,8 +162,16 @@ Open:
   there instead of 71 and left setup after that stage at -51.9 ps instead of run 13's -28.5 ps;
   the final setup was still better than run 12's, so the margin stays until a run isolates its
   effect.
-- The signal wire estimate before routing is 1.39 times short on long nets
-  (runs/12-stack-sram-orientation.rst); scaling it was tried and not judged.
+- The signal wire estimate before routing is 1.25 times short in capacitance on the worst 100
+  setup paths of run 20's final layout. `WIRE_RC_SCALE="1.08 1.25"` brings it to 1.00 (data delay
+  0.978 at the median), but its one trial ran together with the clock gate moves and stopped at
+  global routing (runs/21-flow-trials.rst), so it stays off.
+- Main is not signed off (section Main since release 1.1). Run 21's ECO stage, sign-off run and
+  own checks did not finish. Its SRAM clocks arrive 43.5 ps after the median ungated register,
+  which took the hold buffers from 5,223 to 6,028 and the cells to 93,874, 71 over release 1.1.
+- Both lanes lie in one piece only with `LANE_REGIONS=1`, whose trials stopped at global routing;
+  after the tree they read setup -64.7 ps at SS against run 21's -28.8 ps, the partial-round sum
+  of the linear layer being the worst path in both.
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
   bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
 - The design has 93,803 cells on the final layout against a plan of about 52,000. Two lanes are
