@@ -9,7 +9,7 @@ It was started as the release 1.2 candidate. It reached the ECO stage, which was
 its hold swaps when this record was written; its own sign-off run had not started. The figures
 below marked pre-ECO come from the routed database (5_2_route.odb) with fill and extraction by
 ``flow/6_final.tcl`` and ``signoff run signoff/smu.toml --only power,clocks,slack,electrical`` in
-a build folder of their own. The clocks check had not finished there either.
+a build folder of their own.
 
 Power
 -----
@@ -29,11 +29,31 @@ logic                                          41.3                  41.4
 total                                          90.0                  66.6
 =============================================  ====================  ===============
 
-The eight views now draw 0.13 to 0.18 mW each, the egress buffer most (0.184 mW). The total,
-66.6 mW, is 26% below release 1.1 and under the 72.0 mW aimed at. It is summed from the power
-check's own instances.tsv (42.56 mW) and the 24.0 mW allowance, the way the check forms power_mw
-for run 20; the check passed, and its report.json had not been written when the clocks check
-was stopped. The SRAM figures rest on the typical-only views and are estimates.
+The eight views now draw 0.13 to 0.18 mW each, the egress buffer most (0.184 mW), and nearly
+all of that is their leakage (0.129 mW each). The total, 66.555 mW, is the check's power_mw, 26%
+below release 1.1 and under the 72.0 mW aimed at. The SRAM figures rest on the typical-only views
+and are estimates. By group and unit (``scripts/power_breakdown.py``), in mW:
+
+========================  ====================  ===============
+group or unit             release 1.1 (run 20)  run 21, pre-ECO
+========================  ====================  ===============
+clock network             13.116                12.985
+sequential                9.478                 9.475
+combinational             18.688                18.913
+macros                    48.717                25.183
+leakage, within these     1.180                 1.190
+linear layer              12.719                12.620
+lane 0                    5.172                 5.158
+lane 1                    3.997                 4.078
+stack with its SRAMs      15.625                0.922
+ingress with its SRAMs    7.204                 1.292
+egress with its SRAM      3.158                 0.253
+clock tree                12.023                12.014
+repair buffers            4.206                 4.319
+========================  ====================  ===============
+
+The logic's power is unchanged within 0.3 mW, so the whole saving is the macros' clock pins.
+The next largest parts are the linear layer and the clock tree, 12.6 and 12.0 mW.
 
 Cells
 -----
@@ -76,7 +96,10 @@ copy of ``u_linear_layer.partial_held[4]``, a gated register, into lane 0's oper
 through about 30 cells of the partial-round sum. On the global routes its launch clock arrived at
 462.9 ps and its capture clock at 407.9 ps. The pre-ECO sign-off read setup -99.0 ps at SS
 (1,166 of 22,804 endpoints), hold -32.2 ps at FF (347 endpoints) and -18.5 ps at SS, and 11 pins
-over the 320 ps slew limit at SS (worst 342.4 ps).
+over the 320 ps slew limit at SS (worst 342.4 ps). Its clocks check failed on one port
+register, whose clock arrived 46.9 ps from the mean against the 45.5 ps allowed
+(``u_linear_layer.gen_context[1].gen_element[2].value[20]``), and gave a clock skew of 90.4 ps and
+a clock slew at TT of 39.2 ps.
 
 Clock skew on the extracted pre-ECO layout (``scripts/clock_report.tcl``) is 95.1 ps at SS over
 the gated registers and 48.2 ps over the ungated ones (111.7 ps with the SRAM pins), against
@@ -107,5 +130,5 @@ Not run
 -------
 
 Run 21's ECO stage, final stage, views, sign-off run and own checks had not finished; the
-pre-ECO figures above stand in for them and are named as such. The clocks check of the pre-ECO
-sign-off was stopped before it reported.
+pre-ECO figures above stand in for them and are named as such. The pre-ECO sign-off ran only the
+power, clocks, slack and electrical checks.

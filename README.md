@@ -43,7 +43,8 @@ commit 2e5a235 and run `make signoff THREADS=8`.
 - Run 21, the first full run of it (runs/21-sram-clock-gates.rst), gives 66.6 mW at TT on the
   sustained workload on its routed database before the ECO stage, with the SRAM views at 1.18 mW.
   Its timing is not closed there: setup at SS -99.0 ps, hold at FF -32.2 ps, 11 pins over the
-  slew limit, core_clk skew 95.1 ps over the gated registers. Its global route was 360 ps worse
+  slew limit, one port register 1.4 ps over the clocks check's skew limit, and core_clk skew
+  95.1 ps over the gated registers. These misses stand in signoff/pending. Its global route was 360 ps worse
   than run 20's, with 7 overflowed edges, and its ECO stage had not finished.
 - Flow options under trial, off by default: `LANE_REGIONS=1` holds each lane in one piece during
   global placement (on run 21's netlist the global route then had no overflow and started at
