@@ -178,6 +178,14 @@ dict for {label entry} $sram_clocks {
     lindex $leaf 1
   }] 0] findITerm A] getNet]
   $iterm connect $net
+
+  # With SRAM_CLOCK_DIRECT=1 the gate takes the place of a leaf buffer. Behind a buffer of its
+  # own it clocked the macro 36 ps after the median register after the tree and 43.5 ps once
+  # extracted (run 21), which added 294 hold buffers at the macro inputs.
+  if {[info exists ::env(SRAM_CLOCK_DIRECT)] && $::env(SRAM_CLOCK_DIRECT)} {
+    puts [format "cts: %s clock gate on %s, leaf driver %.1f um away" $label [$net getName] [expr {$distance / 1000.0}]]
+    continue
+  }
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [list "[[$iterm getInst] getName]/CLK"] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "clock_sram_$label" \
     -net_name "clock_sram_net_$label"

@@ -9,13 +9,14 @@ RTL_FILES ?= $(filter-out %_tb.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 THREADS ?= 8
 export PROJECT_ROOT FLOW_BUILD RTL_FILES THREADS
 
-# Flow options under trial, off by default: a region for each lane at global placement, and the
+# Flow options under trial, off by default: a region for each lane at global placement, the
 # signal wire estimate before routing scaled by the extracted route's resistance and capacitance
-# (for example "1.08 1.25")
+# (for example "1.08 1.25"), and the SRAM clock gates driven without a buffer of their own
 LANE_REGIONS ?= 0
 WIRE_RC_SCALE ?=
-export LANE_REGIONS WIRE_RC_SCALE
-FLOW_OPTIONS := LANE_REGIONS=$(LANE_REGIONS) WIRE_RC_SCALE=$(WIRE_RC_SCALE)
+SRAM_CLOCK_DIRECT ?= 0
+export LANE_REGIONS WIRE_RC_SCALE SRAM_CLOCK_DIRECT
+FLOW_OPTIONS := LANE_REGIONS=$(LANE_REGIONS) WIRE_RC_SCALE=$(WIRE_RC_SCALE) SRAM_CLOCK_DIRECT=$(SRAM_CLOCK_DIRECT)
 
 # CPU list for taskset, for example CPUS=0-7; empty leaves the tools unpinned
 CPUS ?=
