@@ -84,9 +84,20 @@ full scale of 1.16 and 1.39 overshot (0.899 and 0.950). Trial F is its only tria
 the gate moves, so its global route (-162.4 ps against run 21's -397.5 ps) does not separate the
 two. Detailed routing and extraction were not run on any trial.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Trial J ran the tree stage from run 21's placement with ``SRAM_CLOCK_DIRECT=1`` (commit
+986cfc7), which puts each SRAM clock gate on the net that feeds the nearest register leaf buffer
+without a buffer of its own. After the tree, at SS, the macros clock 398.4 to 418.6 ps (mean
+407.5 ps) against 423.8 to 443.2 ps in run 21, with the median ungated register at 394.7 ps.
+The register skew stays at 51.5 ps, and hold at FF after the tree is -48.1 ps against -62.1 ps.
+Its repair stage was still running when this record was written.
+
 Not run
 -------
 
 No trial went past global routing, so none has an extracted figure, and none of the options is
-on by default. Trial H (lane regions alone, from trial G's placement) was still in global routing
-when this record was written.
+on by default. Trial H (lane regions alone, from trial G's placement) read -64.7 / -2,054 after the tree's
+repair against run 21's -28.8 / -568, with the linear layer's partial-round sum the worst path in
+both, and was still in global routing when this record was written.

@@ -122,7 +122,8 @@ Next
 
 - Drive each SRAM gate from the net that feeds the nearest register leaf buffer without a buffer
   of its own, so that the macro clock arrives with the registers' and the SRAM hold buffers fall
-  back towards release 1.1's count.
+  back towards release 1.1's count (``SRAM_CLOCK_DIRECT=1``, trial J in runs/21-flow-trials.rst:
+  12.8 ps after the median register after the tree, against 39.6 ps).
 - A full run with ``LANE_REGIONS=1``, judged at global routing and then extracted, ahead of the
   release 1.2 run.
 
