@@ -92,7 +92,9 @@ Trial J ran the tree stage from run 21's placement with ``SRAM_CLOCK_DIRECT=1`` 
 without a buffer of its own. After the tree, at SS, the macros clock 398.4 to 418.6 ps (mean
 407.5 ps) against 423.8 to 443.2 ps in run 21, with the median ungated register at 394.7 ps.
 The register skew stays at 51.5 ps, and hold at FF after the tree is -48.1 ps against -62.1 ps.
-Its repair stage was still running when this record was written.
+After its repair stage, setup at SS is run 21's (-28.8 / -568), the hold misses at the macro
+inputs before repair fell from 460 to 328 (350 in run 20), and the stage inserted 502 hold
+buffers against run 21's 709.
 
 Not run
 -------

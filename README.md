@@ -51,7 +51,8 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   -82.0 ps instead of -397.5 ps), and `WIRE_RC_SCALE="1.08 1.25"` scales the signal wire
   estimate before routing to the extracted one, and `SRAM_CLOCK_DIRECT=1` drives the SRAM clock
   gates from the tree without a buffer of their own (the macros then clock 12.8 ps after the
-  median register after the tree, against 39.6 ps) (runs/21-flow-trials.rst). Moving late clock
+  median register after the tree, against 39.6 ps, and the tree's repair inserts 502 hold
+  buffers instead of 709) (runs/21-flow-trials.rst). Moving late clock
   gates to earlier tree nets was tried and taken out.
 - The figures of release 1.1 by power group and unit and its cells by kind are in
   runs/20-power-baseline.rst, from scripts/power_breakdown.py and scripts/cell_count.tcl.
