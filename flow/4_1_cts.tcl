@@ -201,6 +201,15 @@ report_slack
 # Delay the clock gates whose registers clock early against the median arrival of the ungated
 # registers of core_clk at SS, one buffer at each gate's clock input a round
 set target [ungated_median core_clk]
+
+# With CLOCK_GATE_TRIM=1, first take the root buffer out of the subtree of each gate whose
+# registers clock late
+if {[info exists ::env(CLOCK_GATE_TRIM)] && $::env(CLOCK_GATE_TRIM)} {
+  set trimmed [trim_gate_roots $target 12.0]
+  estimate_parasitics -placement
+  puts "cts: $trimmed clock gates drive their first tree level without a root buffer"
+  report_slack
+}
 for {set round 1} {$round <= 4} {incr round} {
   set early [plan_delays $target 12.0]
   apply_delays $early BUFx4_ASAP7_75t_L clock_delay

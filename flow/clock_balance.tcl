@@ -86,3 +86,37 @@ proc apply_delays {gates cell prefix} {
 }
 
 set ::clock_delay_count 0
+
+# Take out the root buffer below each clock gate whose registers clock more than step ps late
+# and whose root buffer drives two leaf buffers, so the gate drives them itself. Over four
+# leaf buffers the gate (ICGx1) was slower than the root buffer that it replaced.
+proc trim_gate_roots {target step} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  foreach gate [clock_gates] {
+    set late [gate_lateness $gate $target]
+    if {$late eq "" || $late <= $step} continue
+    set net [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$root getMaster] getName]]} continue
+    set below [[$root findITerm Y] getNet]
+    set sinks [lmap iterm [$below getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $sinks] > 2} continue
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $below
+    incr trimmed
+  }
+  return $trimmed
+}
