@@ -66,6 +66,13 @@ Rows without a record decided nothing new.
    21e  SRAM clock gates       final, pre-   -99.0     -31,971     -32.2     n/a       0      12,638 um2  21-sram-clock-gates.rst
                                ECO
    21G  SRAM clock gates       global route  -82.0     -22,286     -79.5     0         n/a    n/a         21-flow-trials.rst
+   22   SRAM clock gates       place         -27.3     -225        8.9       n/a       n/a    n/a         22-release-candidate.rst
+   22b  SRAM clock gates       cts+repair    -55.4     -2,702      9.5       n/a       n/a    n/a         22-release-candidate.rst
+   22c  SRAM clock gates       global route  -22.9     -801        -10.3     0         n/a    n/a         22-release-candidate.rst
+   22d  SRAM clock gates       detail route  -36.7     -1,229      -5.2      n/a       0      n/a         22-release-candidate.rst
+   22e  SRAM clock gates       eco (Vt)      5.2       0           5.1       n/a       0      n/a         22-release-candidate.rst
+   22f  SRAM clock gates       final         5.2       0           5.1       n/a       0      12,793 um2  22-release-candidate.rst
+   22k  SRAM clock gates       cts+repair    -54.7     -1,454      -1.5      n/a       n/a    n/a         22-flow-trials.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -97,6 +104,12 @@ with commit d21ce83 pulled in before the tree stage; its ECO stage had not finis
 row is the routed database with fill and extraction, read by a partial sign-off run (hold at
 FF). Row 21G is trial G of runs/21-flow-trials.rst, lane regions with the clock gate moves, from
 run 21's netlist, before the global route's repairs; the other trials are in that record.
+Run 22 is ``make signoff THREADS=8 LANE_REGIONS=1 SRAM_CLOCK_DIRECT=1 WIRE_RC_SCALE="1.08 1.25"``
+from an empty build folder on commit 88aff20, the candidate for release 1.2. Its placement and
+tree rows use the scaled wire estimate, its global-route row is before that stage's repairs,
+its rows from global routing on give the hold figure at FF, and its final row is the sign-off
+run's (SIGNOFF FAIL on 7 slew pins). Row 22k is trial K2 of runs/22-flow-trials.rst, from
+trial H's placement, with the hold figure at FF.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.
