@@ -1,6 +1,32 @@
 BAGPIPE-SMU release notes
 =========================
 
+Release 1.2 (not made)
+----------------------
+
+Release 1.2 is not made yet. Its candidate, run 22 (runs/22-release-candidate.rst), ran
+``make signoff`` with the flow options ``LANE_REGIONS=1 SRAM_CLOCK_DIRECT=1
+WIRE_RC_SCALE="1.08 1.25"`` from an empty build folder on commit 88aff20 and ended SIGNOFF FAIL
+on 7 pins over the slew limit, and its own check of the lanes' stage spread failed on lane 0.
+Against release 1.1, target by target:
+
+=========================  ==============  ==============  ===============
+figure                     release 1.1     run 22          release 1.2 aim
+=========================  ==============  ==============  ===============
+power at TT                90.0 mW         66.9 mW         72.0 mW
+core_clk skew at SS        85.5 ps         66.9 ps         50 ps
+setup at SS                +2.1 ps         +5.2 ps         +10 ps
+hold at FF                 +3.9 ps         +5.1 ps         +5 ps
+worst slew at SS           319.3 ps        345.5 ps        300 ps
+cells                      93,803          94,968          93,803
+cell area                  12,635 um2      12,793 um2      12,635 um2
+lane stage spread          51.9, 84.6 ps   130.0, 41.6 ps  100 ps
+=========================  ==============  ==============  ===============
+
+Power fell because each SRAM wrapper now gates its macro's clock with the chip enable. Both lanes
+now lie in one piece each, from the lane regions. Release 1.1 stays the signed-off build: check
+out commit 2e5a235 and run ``make signoff THREADS=8``.
+
 Release 1.1
 -----------
 

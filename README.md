@@ -40,22 +40,25 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   of release 1.1's 90.0 mW. The change was reviewed on its own (doc/design_review.rst, G1 to G7)
   and tests/sram_clock checks every macro access against an ungated model. The clock-tree stage
   sizes the SRAM gates up to ICGx8DC.
-- Run 21, the first full run of it (runs/21-sram-clock-gates.rst), gives 66.6 mW at TT on the
-  sustained workload on its routed database before the ECO stage, with the SRAM views at 1.18 mW.
-  Its timing is not closed there: setup at SS -99.0 ps, hold at FF -32.2 ps, 11 pins over the
-  slew limit, one port register 1.4 ps over the clocks check's skew limit, and core_clk skew
-  95.1 ps over the gated registers. These misses stand in signoff/pending. Its global route was 360 ps worse
-  than run 20's, with 7 overflowed edges, and its ECO stage had not finished.
-- Flow options under trial, off by default: `LANE_REGIONS=1` holds each lane in one piece during
-  global placement (on run 21's netlist the global route then had no overflow and started at
-  -82.0 ps instead of -397.5 ps), and `WIRE_RC_SCALE="1.08 1.25"` scales the signal wire
-  estimate before routing to the extracted one, and `SRAM_CLOCK_DIRECT=1` drives the SRAM clock
-  gates from the tree without a buffer of their own (the macros then clock 12.8 ps after the
-  median register after the tree, against 39.6 ps, and the tree's repair inserts 502 hold
-  buffers instead of 709) (runs/21-flow-trials.rst). Moving late clock
-  gates to earlier tree nets was tried and taken out.
+- Run 22, the candidate for release 1.2 (runs/22-release-candidate.rst), ran `make signoff
+  THREADS=8 LANE_REGIONS=1 SRAM_CLOCK_DIRECT=1 WIRE_RC_SCALE="1.08 1.25" SIGNOFF_ARGS=--record`
+  from an empty build folder on commit 88aff20. Setup at SS is +5.2 ps and hold at FF +5.1 ps,
+  power 66.9 mW at TT on the sustained workload (SRAM views 1.18 mW, an estimate), core_clk
+  skew 66.9 ps, and both lanes lie in one piece each. It ended SIGNOFF FAIL on 7 pins over the
+  320 ps slew limit at SS (worst 345.5 ps), and on the pending rows of slack and clocks, under
+  which it has nothing failing. The own check of the lanes' stage spread failed on lane 0
+  (130.0 ps against 100 ps). Release 1.2 is not made from it.
+- Flow options, off by default until a full run signs off with them: `LANE_REGIONS=1` holds each
+  lane in one piece during global placement, `WIRE_RC_SCALE="1.08 1.25"` scales the signal wire
+  estimate before routing to the extracted one (run 22's global route started 32.5 ps better
+  than the tree's estimate, where run 21's was 369 ps worse), `SRAM_CLOCK_DIRECT=1` drives the
+  SRAM clock gates from the tree without a buffer of their own, and `CLOCK_GATE_TRIM=1` takes the
+  root buffer out below late clock gates over two leaf buffers (runs/21-flow-trials.rst,
+  runs/22-flow-trials.rst). The default flow is run 21's, whose ECO stage did not finish; its
+  misses stand in signoff/pending.
 - The figures of release 1.1 by power group and unit and its cells by kind are in
-  runs/20-power-baseline.rst, from scripts/power_breakdown.py and scripts/cell_count.tcl.
+  runs/20-power-baseline.rst, and run 22's beside them in runs/22-release-candidate.rst, from
+  scripts/power_breakdown.py and scripts/cell_count.tcl.
 
 ## Targets and results
 
@@ -155,8 +158,9 @@ Open:
   equalled sign-off's in runs 18 to 20; on another route (any change before the ECO stage) the
   same passes can end on either side of zero.
 - core_clk skew on the final layout is 85.5 ps against the 50 ps aimed at (run 20; 76.3 ps in
-  run 14, 87.1 ps in runs 18 and 19); the gated subtrees carry it (39.8 ps over the ungated
-  registers alone). The clocks check's port-register skew and clock slew pass.
+  run 14, 87.1 ps in runs 18 and 19, 66.9 ps in run 22); the gated subtrees carry it (39.8 ps over
+  the ungated registers alone in run 20). The clocks check's port-register skew and clock slew
+  pass.
 - The ECO stage's rerouting branch (ECO_REROUTE=1) routes the whole die again after its
   repairs. On run 14's route it converged to no violation and took the slew pins at SS to 17, but
   ended setup at -32.6 ps (run 17), so it is off by default. Its buffer patch for single pins
@@ -168,14 +172,19 @@ Open:
   effect.
 - The signal wire estimate before routing is 1.25 times short in capacitance on the worst 100
   setup paths of run 20's final layout. `WIRE_RC_SCALE="1.08 1.25"` brings it to 1.00 (data delay
-  0.978 at the median), but its one trial ran together with the clock gate moves and stopped at
-  global routing (runs/21-flow-trials.rst), so it stays off.
-- Main is not signed off (section Main since release 1.1). Run 21's ECO stage, sign-off run and
-  own checks did not finish. Its SRAM clocks arrive 43.5 ps after the median ungated register,
-  which took the hold buffers from 5,223 to 6,028 and the cells to 93,874, 71 over release 1.1.
-- Both lanes lie in one piece only with `LANE_REGIONS=1`, whose trials stopped at global routing;
-  after the tree they read setup -64.7 ps at SS against run 21's -28.8 ps, the partial-round sum
-  of the linear layer being the worst path in both.
+  0.978 at the median). With it, run 22 lost 13.8 ps from the global route's first pass to the
+  extracted route, against 22.5 ps in run 20 (runs/22-release-candidate.rst).
+- Main is not signed off (section Main since release 1.1). Run 22, with the flow options on,
+  missed on 7 slew pins at SS (worst 345.5 ps) and on lane 0's stage spread (130.0 ps against
+  100 ps, its stage 10 having 136.1 ps of slack). The default flow's last full run (run 21) did
+  not finish its ECO stage.
+- Against release 1.2's targets, run 22 has power 66.9 mW (met, 72.0 mW), core_clk skew
+  66.9 ps (50 ps), setup at SS +5.2 ps (+10 ps), hold at FF +5.1 ps (+5 ps, met), worst slew at SS
+  345.5 ps (300 ps), 94,968 cells and 12,793 um2 (93,803 and 12,635 um2 in release 1.1; the
+  repair buffers grew by 1,649 with the scaled estimate, the hold buffers fell from 5,223 to
+  4,577), and both lanes in one piece with spreads of 130.0 and 41.6 ps (100 ps). Two attempts on
+  skew are recorded: clock gate moves (runs/21-flow-trials.rst) and trimmed gate roots, which
+  left the register spread unchanged after the tree (runs/22-flow-trials.rst).
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
   bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
 - The design has 93,803 cells on the final layout against a plan of about 52,000. Two lanes are
