@@ -148,7 +148,10 @@ runs/22-stage-slack.txt and runs/22-cloning.txt.
 Open
 ----
 
-- The 7 to 8 slew pins at the end of long nets need a repair that the Vt swaps cannot give.
+- All 7 slew pins at SS are loads of one net, ``net10760``: a BUFx10 (``place10760``) drives
+  26 AO22 and AO221 inputs over about 40 by 30 um, 43.0 fF of which 31.9 fF is wire. The
+  global-route stage's slew repair, with its 20% margin, left it whole, and the ECO stage's Vt
+  swaps cannot split it. A split of such nets before detailed routing is the next step.
 - Lane 0's stage 10 has too much slack for the spread limit. Slower cells there (power
   recovery by stage) would bring it toward the others.
 - Cells and cell area are 1,165 cells and 158 um2 over release 1.1, in repair buffers.
