@@ -41,10 +41,29 @@ puts "route: global routing done at [expr {[clock seconds] - $stage_start}] s"
 # repair_design passes over nets under case analysis, so the scan controls are freed for it: in
 # run 14 the scan enable's leaves to the clock gates' SE pins (up to 80 loads on one buffer over
 # 132 um) were 95 of the 129 pins over the slew limit at SS at sign-off.
+# With SLEW_RC_SCALE set, the repair judges the wires scaled as extracted (see set_slew_view),
+# to the margin that it gives, and the view is set back to the platform's for timing. On run
+# 22's global route, a scale of 1.4 in resistance and 1.3 in capacitance put 1,340 nets of over
+# 150 ps within 0.75 to 1.07 times their extracted slew (median 0.88).
 proc repair_electrical {} {
+  set scaled [slew_rc_scaled]
+  set margin [expr {$scaled ? [lindex $::env(SLEW_RC_SCALE) 2] : 20}]
+  if {$scaled} { set_slew_view 1 }
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  if {$scaled} { set_slew_view 0 }
+}
+# Pins over the slew limit on the rerouted wires, or with SLEW_RC_SCALE set, pins over the
+# limit less the margin on the wires scaled as extracted
+proc slew_violations {} {
+  if {![slew_rc_scaled]} { return [sta::max_slew_violation_count] }
+  set_slew_view 1
+  set_max_transition [expr {320 * (1 - [lindex $::env(SLEW_RC_SCALE) 2] / 100.0)}] [current_design]
+  set over [sta::max_slew_violation_count]
+  set_max_transition 320 [current_design]
+  set_slew_view 0
+  return $over
 }
 repair_electrical
 global_route -start_incremental
@@ -75,7 +94,7 @@ estimate_parasitics -global_routing
 # the 320 ps limit after the last reroute, and 0.350 ns at SS at sign-off (run 19), where only a
 # buffer on the wire could mend it. On that database one round inserted 2 buffers and left none.
 for {set round 1} {1} {incr round} {
-  set over [sta::max_slew_violation_count]
+  set over [slew_violations]
   puts "route: $over pins over the slew limit on the rerouted wires, round $round"
   if {$over == 0} break
   if {$round > 3} {

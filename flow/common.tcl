@@ -138,3 +138,32 @@ proc save_stage {} {
   write_db $path
   puts "stage $::env(STAGE): wrote $path in [expr {[clock seconds] - $::stage_start}] s"
 }
+
+# Routed-wire view for slew repair at global route (SLEW_RC_SCALE="resistance capacitance
+# margin", the margin in percent of the slew limit).
+# The global route's estimate reads the platform's layer resistance and capacitance, and the
+# extracted routes have more of both: on run 22, a 26-load net's wire added 177 ps to its slew
+# in the estimate and 327 ps once extracted, and driver-limited slews grew by about a quarter.
+# With the scale on, repair_design judges the nets as they will be extracted.
+proc platform_layer_rc {} {
+  set values {}
+  set file [open $::platform/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      lappend values $layer $r $c
+    }
+  }
+  close $file
+  if {[llength $values] == 0} { error "no layer resistance found in $::platform/setRC.tcl" }
+  return $values
+}
+proc slew_rc_scaled {} {
+  expr {[info exists ::env(SLEW_RC_SCALE)] && $::env(SLEW_RC_SCALE) ne ""}
+}
+proc set_slew_view {scaled} {
+  lassign [expr {$scaled ? $::env(SLEW_RC_SCALE) : {1 1 0}}] resistance_scale capacitance_scale
+  foreach {layer r c} [platform_layer_rc] {
+    set_layer_rc -layer $layer -resistance [expr {$r * $resistance_scale}] -capacitance [expr {$c * $capacitance_scale}]
+  }
+  estimate_parasitics -global_routing
+}
