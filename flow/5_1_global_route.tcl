@@ -41,12 +41,14 @@ puts "route: global routing done at [expr {[clock seconds] - $stage_start}] s"
 # repair_design passes over nets under case analysis, so the scan controls are freed for it: in
 # run 14 the scan enable's leaves to the clock gates' SE pins (up to 80 loads on one buffer over
 # 132 um) were 95 of the 129 pins over the slew limit at SS at sign-off.
-# With SLEW_RC_SCALE set, the repair judges the wires scaled as extracted (see set_slew_view),
-# to the margin that it gives, and the view is set back to the platform's for timing. On run
-# 22's global route, a scale of 1.4 in resistance and 1.3 in capacitance put 1,340 nets of over
-# 150 ps within 0.75 to 1.07 times their extracted slew (median 0.88).
-proc repair_electrical {} {
-  set scaled [slew_rc_scaled]
+# With SLEW_RC_SCALE set, the repairs after the setup repair judge the wires scaled as extracted
+# (see set_slew_view), to the margin that it gives, and the view is set back to the platform's
+# for timing. On run 22's global route, a scale of 1.4 in resistance and 1.3 in capacitance put
+# 1,340 nets of over 150 ps within 0.75 to 1.07 times their extracted slew (median 0.88). Used
+# for the first repair too, ahead of the setup repair, on run 22's tree (trial M) it added 524
+# buffers where the platform's view added 291, and the setup repair then ended 5.3 ps worse.
+proc repair_electrical {{first 0}} {
+  set scaled [expr {!$first && [slew_rc_scaled]}]
   set margin [expr {$scaled ? [lindex $::env(SLEW_RC_SCALE) 2] : 20}]
   if {$scaled} { set_slew_view 1 }
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -65,7 +67,7 @@ proc slew_violations {} {
   set_slew_view 0
   return $over
 }
-repair_electrical
+repair_electrical 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
@@ -87,6 +89,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# With SLEW_RC_SCALE set, the slew repair in the scaled view has buffered and resized nets that
+# the setup repair has seen, so setup is repaired once more, and rerouted
+if {[slew_rc_scaled]} {
+  report_slack
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 -max_iterations 500
+  report_slack
+  puts "route: setup repaired again after the scaled slew repair at [expr {[clock seconds] - $stage_start}] s"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing_2.rpt
+  estimate_parasitics -global_routing
+}
 
 # Slew and load once more on the rerouted wires, until they show no pin over the limit. The
 # repair judges its new and moved nets on estimates made before they are routed: on run 18's
