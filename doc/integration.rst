@@ -51,8 +51,9 @@ acknowledge    ``acknowledge``                      core_clk to hclk  two-flop s
 status         ``sticky``, ``stopped``              core_clk to hclk  two-flop synchronizers
 core reset     ``core_reset_flag``                  core_clk to hclk  two-flop synchronizer
 response data  ``response_data``, ``refused_q``     core_clk to hclk  held from the acknowledge edge until the
-                                                                      next request, and read only after the
-                                                                      synchronized acknowledge
+                                                                      next serve, changed by neither reset,
+                                                                      and read only after the synchronized
+                                                                      acknowledge
 =============  ===================================  ================  ========================================
 
 The block's constraints bound every path between the two clocks with ``set_max_delay

@@ -9,16 +9,16 @@ RTL_FILES ?= $(filter-out %_tb.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 THREADS ?= 8
 export PROJECT_ROOT FLOW_BUILD RTL_FILES THREADS
 
-# Flow options under trial, off by default: a region for each lane at global placement, the
-# signal wire estimate before routing scaled by the extracted route's resistance and capacitance
-# (for example "1.08 1.25"), the SRAM clock gates driven without a buffer of their own, and late
-# clock gates driving their subtree's first level without its root buffer, and the slew repair at
-# global route judged on wires scaled as extracted, to a margin (for example "1.4 1.3 10")
-LANE_REGIONS ?= 0
-WIRE_RC_SCALE ?=
-SRAM_CLOCK_DIRECT ?= 0
+# Flow options, on by default since run 23 signed off with them: a region for
+# each lane at global placement, the signal wire estimate before routing scaled by the extracted
+# route's resistance and capacitance, the SRAM clock gates driven without a buffer of their own,
+# and the slew repair at global route judged on wires scaled as extracted, to a margin. Late clock
+# gates driving their subtree's first level without its root buffer (CLOCK_GATE_TRIM) stays off.
+LANE_REGIONS ?= 1
+WIRE_RC_SCALE ?= 1.08 1.25
+SRAM_CLOCK_DIRECT ?= 1
 CLOCK_GATE_TRIM ?= 0
-SLEW_RC_SCALE ?=
+SLEW_RC_SCALE ?= 1.4 1.3 4
 export LANE_REGIONS WIRE_RC_SCALE SRAM_CLOCK_DIRECT CLOCK_GATE_TRIM SLEW_RC_SCALE
 FLOW_OPTIONS := LANE_REGIONS=$(LANE_REGIONS) WIRE_RC_SCALE=$(WIRE_RC_SCALE) SRAM_CLOCK_DIRECT=$(SRAM_CLOCK_DIRECT) \
   CLOCK_GATE_TRIM=$(CLOCK_GATE_TRIM) SLEW_RC_SCALE=$(SLEW_RC_SCALE)

@@ -192,9 +192,14 @@ module ahb_config (
         fabric_state_next = FABRIC_ERROR_SECOND;
         hresp_next = 1'b1;
       end
+      // A request is raised only while the core is seen out of reset, so that
+      // one cut by a core reset has reached the core before its release.
       FABRIC_START: begin
         hreadyout_next = 1'b0;
-        if (!acknowledge_sync) begin
+        if (core_reset_sync) begin
+          fabric_state_next = FABRIC_ERROR_FIRST;
+          hresp_next = 1'b1;
+        end else if (!acknowledge_sync) begin
           fabric_state_next = FABRIC_WAIT;
           request_next = 1'b1;
         end
@@ -348,6 +353,7 @@ module ahb_config (
   logic [5:0]   table_row_q;
   logic [2:0]   table_word_q;
   logic         core_reset_flag_q;
+  logic [1:0]   released_q;
   logic [15:0]  count [0:2];
   logic [2:0]   sticky_q;
   logic [2:0]   error_pulse;
@@ -382,12 +388,15 @@ module ahb_config (
 
   // sequence the core side of the handshake
   // After a core reset the request may still be high from the access that the
-  // reset cut, so the core waits to see it low before serving again.
+  // reset cut, so the core waits to see it low before serving again. It looks
+  // from the third cycle after its release: with the minimum reset length, a
+  // cut request raised as the reset began has crossed by then, and a request
+  // raised after the release has not.
   always_comb begin
     core_state_next = core_state;
     case (core_state)
       CORE_WAIT_LOW: begin
-        if (!request_sync) begin
+        if (released_q[1] && !request_sync) begin
           core_state_next = CORE_IDLE;
         end
       end
@@ -422,16 +431,23 @@ module ahb_config (
       table_request_q <= 1'b0;
       core_enable_q <= 1'b0;
       stopped_q <= 1'b0;
-      refused_q <= 1'b0;
+      released_q <= 2'b00;
     end else begin
       core_state <= core_state_next;
+      released_q <= {released_q[0], 1'b1};
       acknowledge_q <= (core_state_next == CORE_ACK);
       table_request_q <= (core_state_next == CORE_TABLE);
       core_enable_q <= enable_sync & (core_state_next != CORE_TABLE) & (core_state_next != CORE_READ_DATA);
       stopped_q <= stopped_now;
-      if (serve) begin
-        refused_q <= request_kind[1] & ~stopped_now;
-      end
+    end
+  end
+
+  // hold the refusal with the response
+  // The refusal has no reset, like the response: the fabric side may still
+  // take the acknowledge that a core reset has just cleared.
+  always_ff @(posedge core_clk) begin
+    if (serve) begin
+      refused_q <= request_kind[1] & ~stopped_now;
     end
   end
 

@@ -75,7 +75,7 @@ reason = "the fabric side holds the request and the staged row from the request 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.response_data", "u_config.refused_q"]
-reason = "the core side holds the response from the acknowledge edge until the next request, and the fabric side reads it only after the synchronised acknowledge"
+reason = "the core side holds the response and its refusal from the acknowledge edge until it serves the next request, and neither reset changes them, so they stay valid while the fabric side reads them after the synchronised acknowledge, also when a core reset has just cleared the acknowledge"
 
 # Supply feed points on the M9 straps, as a bump array of about 49 um for each rail
 [power]
