@@ -106,8 +106,8 @@ Serious
        with equal work in every context.
      - Partial-round elements issue first, whichever their context, and the pair priority applies
        only between full-round elements. The schedule model gives 127.50 for pair priority alone
-       and 96.70 with this rule on the sustained workload (BAGPIPE-SMU specification, section
-       Schedule and throughput).
+       and 96.70 with this rule in its long case (BAGPIPE-SMU specification, section Schedule and
+       throughput).
      - ``model/schedule.py`` (``make schedule``), ``tests/perm/run.sh`` (107.78 with equal work)
        and bench run workload
    * - C4

@@ -10,8 +10,9 @@ function itself (hash, tree and stack walk) is given in the BAGPIPE-SMU specific
 Function, and the reference model in ``model/`` computes the expected results.
 
 The block has two clock domains. Both streams run on ``core_clk`` (909 ps) and the AHB port and
-``cfg_irq`` run on ``hclk`` (2.5 ns), which is asynchronous to ``core_clk``. A "cycle" below is a
-``core_clk`` cycle unless an ``hclk`` cycle is named.
+``cfg_irq`` run on ``hclk`` (2.5 ns), which is asynchronous to ``core_clk``. Any ratio of the two
+clock periods is allowed. The wait-state figures hold at the functional clocks. A "cycle" below
+is a ``core_clk`` cycle unless an ``hclk`` cycle is named.
 
 Ports
 -----
@@ -135,7 +136,7 @@ forces it low (section `Resets`_). It is 1 in a cycle only when all of the follo
 Each queue holds 64 words: an update takes two and a flush marker one. A beat is written into
 the buffer one cycle after it is taken, and the buffer has a single port. The stack sequencer
 reads an update as two words in consecutive cycles, and ``s_axis_tready`` is set low for the two
-cycles before them, so expect it to drop for two cycles for every update read during sustained
+cycles before them, so expect it to drop for two cycles for every update read during steady
 traffic. After a flush beat it stays low for at least four cycles while the markers are written,
 and longer when a queue read falls in those cycles. You can keep ``s_axis_tvalid`` high across
 these cycles. A beat offered while ``s_axis_tready`` is 0 is never lost: it is taken when
@@ -181,7 +182,8 @@ The beats of one context leave in the order in which that context performed its 
 which is the order given above. The interleaving of different contexts depends on the schedule
 and is free, so a testbench must compare the beats of each context as four separate sequences.
 The right depth-1 beat and the left one may leave in either order. The root beat follows every
-other beat of its batch, and beats of the next batch may leave before it.
+other beat of its batch, and beats of the next batch may leave before it. Every context with
+work makes progress, and the spacing of one context's results is free.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -210,8 +212,8 @@ and ``hresp`` = 1 with ``hreadyout`` = 1 in the second. A transfer that gets ERR
 register, counter or table row.
 
 Accesses to CTRL, STATUS and to words 0 to 6 of the defaults window complete with no wait state.
-Accesses that reach into the core domain (the error counters, ERROR_CLEAR, the write of word 7
-of a default row and every defaults read) go through a request-acknowledge handshake, and
+Accesses that reach into the core domain (the error counters, a write of ERROR_CLEAR, the write
+of word 7 of a default row and every defaults read) go through a request-acknowledge handshake, and
 ``hreadyout`` stays 0 until the acknowledge returns. Read data is valid on ``hrdata`` in the
 cycle in which ``hreadyout`` returns to 1 with an OKAY response.
 
@@ -220,7 +222,9 @@ request, two or three ``core_clk`` edges to synchronize it, up to four core cycl
 (up to two more when a defaults access waits for the port), and two or three ``hclk`` edges to
 synchronize the acknowledge. That is at most eight wait states. A handshake access that follows
 another one at once also waits for the previous handshake to return to idle, which takes at most
-five more. An access that gets more than 16 wait states is a failure.
+five more. A handshake access whose address phase comes g ``hclk`` cycles after the previous
+handshake ended waits at most 5 - g more (none from g = 5). The first cycle of an ERROR response
+counts as a wait state. An access that gets more than 16 wait states is a failure.
 
 Register map
 ~~~~~~~~~~~~
@@ -234,7 +238,8 @@ Address        Name                Access  Content
 0x004          STATUS              RO      [0] STOPPED, [1] FRAME_ERROR, [2] CANONICAL_ERROR,
                                            [3] ORDER_ERROR, [4] CORE_RESET. Other bits read 0.
 0x008          ERROR_CLEAR         WO      Writing 1 to bit 1, 2 or 3 clears the FRAME, CANONICAL or
-                                           ORDER sticky bit and its counter. Reads as 0.
+                                           ORDER sticky bit and its counter. Reads as 0 with no
+                                           wait state.
 0x010          FRAME_ERRORS        RO      [15:0] count of frame errors, saturating at 0xFFFF
 0x014          CANONICAL_ERRORS    RO      [15:0] count of canonical errors, saturating
 0x018          ORDER_ERRORS        RO      [15:0] count of order errors, saturating
@@ -254,7 +259,8 @@ Error counters, sticky bits and cfg_irq
 
 The counters and sticky bits are kept in the core domain. A dropped packet increments its
 counter (unless it is at 0xFFFF) and sets its sticky bit in the same cycle, so back-to-back
-errors are counted exactly. A counter read goes through the handshake and returns the count at
+errors are counted exactly. A dropped packet's counter and sticky bit change at the second
+``core_clk`` edge after the edge that takes its last beat. A counter read goes through the handshake and returns the count at
 the moment the core serves the request. A write to ERROR_CLEAR goes through the handshake too,
 and its OKAY response means that the clear has been done in the core. If an error of the same
 kind is detected in the cycle in which the core performs the clear, the error wins: the counter
@@ -304,6 +310,9 @@ Enabling and stopping
 * The core goes on with every update and flush already queued, and the egress stream drains.
 * When ENABLE rises, ``s_axis_tready`` can rise at the next packet boundary, which is at once
   when no packet is in progress.
+
+A write of ENABLE reaches the core within four core cycles of the ``hclk`` edge that ends the
+write, and ``s_axis_tready`` follows at the next edge.
 
 The core is stopped when its synchronized ENABLE is 0 and every queue, context, permutation and
 egress entry is idle. STATUS.STOPPED is that flag after synchronization. A core that is held by
@@ -362,7 +371,8 @@ core_rst_n alone         Discards every queued update and marker, every context'
                          ``hclk`` domain keeps running. CTRL keeps its value, STATUS.CORE_RESET
                          reads 1 and STATUS.STOPPED 0, so every handshake access and every access
                          to the defaults window gets ERROR until the core is out of reset and
-                         stopped.
+                         stopped. With ENABLE = 1, STOPPED can read 1 for one ``hclk`` cycle as
+                         the core leaves reset.
 hresetn alone            Clears CTRL and ``cfg_irq`` and returns the ``hclk`` side of the handshake
                          to idle. From the first ``hclk`` edge of the reset, ``hreadyout`` is 1 and
                          ``hresp`` OKAY. You must drive ``htrans`` to IDLE during the reset, and a
@@ -386,13 +396,22 @@ either all its old or all its new words, and you must write the row again.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``core_rst_n`` must stay low for at least 9 ``core_clk`` cycles and at least 3 ``hclk`` cycles,
-whichever is longer (9 core cycles, 8.2 ns, with the functional clocks). The synchronizer takes
-two or three edges to assert the reset and two or three to release it, so the core sees a reset
-at most one cycle shorter than the port's, and one edge of it resets every core flop. The core
-raises the CORE_RESET flag for as long as it is in reset, and the ``hclk`` side must sample that
-flag, which needs two ``hclk`` periods and two core periods of synchronizer uncertainty. Otherwise
-a handshake access in flight would wait for an acknowledge that the reset has cancelled.
+``core_rst_n`` must stay low for at least 9 ``core_clk`` cycles, at least 3 ``hclk`` cycles and
+at least 3 + ceil((2 Th + 50 ps) / Tc) ``core_clk`` cycles, whichever is longest, where Tc is the
+``core_clk`` period and Th the ``hclk`` period. With the functional clocks that is 9 core cycles
+(8.2 ns), and with ``hclk`` at 20 ns it is 60 ns. The synchronizer takes two or three edges to
+assert the reset and two or three to release it, so the core sees a reset at most one cycle
+shorter than the port's, and one edge of it resets every core flop.
+
+The core raises the CORE_RESET flag for as long as it is in reset. The ``hclk`` side must sample
+that flag, or a handshake access in flight would wait for an acknowledge that the reset has
+cancelled. Once it sees the flag, the ``hclk`` side raises no request and ends a waiting access
+with ERROR. A request that it raised just before, while the flag was still crossing, may reach
+the core late. The core therefore looks for a cut request only from the third cycle after its
+release, and waits until it sees that request low before it serves again. The third term of the
+minimum lets such a request reach the core by then, with each synchronizer taking two or three
+edges and 50 ps for a first flop to resolve, so that a reset never performs an access that it
+has cut.
 
 ``hresetn`` must stay low for at least 4 ``hclk`` cycles (10 ns) with the functional clocks. For
 other clocks the minimum is the larger of 2 and ceil(12 Tc / Th) - 1 ``hclk`` cycles, where Tc

@@ -243,8 +243,8 @@ four queues of 64 words. A flush is written as a marker word into each queue ove
 with ``s_axis_tready`` low, and the root merge starts once all four contexts have taken their
 marker. The buffer has one port, so an update is read as two words, two and three cycles after
 its request. A beat is written one cycle after it is taken, so ``s_axis_tready`` is low in the
-two cycles after the request and no beat write falls on a read. The schedule model's sustained
-case includes these two read cycles an update.
+two cycles after the request and no beat write falls on a read. The schedule model's long case
+includes these two read cycles an update.
 
 The egress buffer holds the results in the order in which they finish. A context reserves an
 entry when it starts a compression, and a start decided while the count is sampled is counted a
@@ -329,13 +329,13 @@ measured, in cycles a compression:
 * synchronized: the four contexts start in the same cycle with unlimited work,
 * after reset: the contexts start as their first interleaved updates arrive,
 * after flush: steady work of 62 folds per context, the merge, and a restart after the root,
-* sustained: 40 updates per context with the same 62-bit offsets in every quarter, round robin
+* long: 40 updates per context with the same 62-bit offsets in every quarter, round robin
   over the contexts, 32-update queues with a registered ``s_axis_tready``, two read cycles an
   update, the real egress buffer and a flush at the end (9,279 compressions from the first beat
   to the root beat).
 
 =====  ==================  ============  ===========  ===========  =========
-Lanes  Issue rule          Synchronized  After reset  After flush  Sustained
+Lanes  Issue rule          Synchronized  After reset  After flush  Long
 =====  ==================  ============  ===========  ===========  =========
 1      partial first       157.54        157.57       160.76       189.06
 2      partial first       99.13         99.16        101.49       96.70
@@ -361,10 +361,12 @@ testbench workload, sign-off bench check    2       106.84 (run 20, release 1.1)
 schedule model with the built timing        2       to be measured
 ==========================================  ======  ======================================
 
-The testbench's workload runs two batches (three and then two updates per context, the same
-random 62-bit offsets in every quarter, a flush each) with the egress always ready, and counts
-from the point at which every context has sent two results to the last fold of the first
-context to finish, so ramp-up, tail and merge are left out. Both measured figures lie about
+The limit of 112 cycles a compression is held on the testbench's run ``workload``, which is
+what the sustained workload means in every document of the block. It runs two batches (three
+and then two updates per context, the same random 62-bit offsets in every quarter, a flush each)
+with the egress always ready, and counts from the point at which every context has sent two
+results to the last fold of the first context to finish, so ramp-up, tail and merge are left
+out. Both measured figures lie about
 7 cycles above the estimate of about 100, because the contexts contend for the lanes and the
 matrix stages, which stretches a permutation from 393 cycles to between about 400 and 410. They
 meet the limit with about 4% margin.

@@ -372,7 +372,7 @@ class Ingress:
             self.marker_at = cycle + CONTEXTS
 
 
-def sustained(lanes, policy, updates=40, seed=1):
+def long_run(lanes, policy, updates=40, seed=1):
     """Equal work per context through ingress, queues, egress and a flush."""
     engine = Engine(lanes, policy)
     keys = equal_work_keys(updates, seed)
@@ -416,7 +416,7 @@ def sustained(lanes, policy, updates=40, seed=1):
     }
 
 
-CASES = ("synchronized", "after reset", "after flush", "sustained")
+CASES = ("synchronized", "after reset", "after flush", "long")
 
 
 def figures(lanes, policy):
@@ -424,7 +424,7 @@ def figures(lanes, policy):
         "synchronized": synchronized(lanes, policy)["window"],
         "after reset": after_reset(lanes, policy)["window"],
         "after flush": after_flush(lanes, policy)["window"],
-        "sustained": sustained(lanes, policy)["window"],
+        "long": long_run(lanes, policy)["window"],
     }
 
 

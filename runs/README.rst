@@ -73,6 +73,9 @@ Rows without a record decided nothing new.
    22e  SRAM clock gates       eco (Vt)      5.2       0           5.1       n/a       0      n/a         22-release-candidate.rst
    22f  SRAM clock gates       final         5.2       0           5.1       n/a       0      12,793 um2  22-release-candidate.rst
    22k  SRAM clock gates       cts+repair    -54.7     -1,454      -1.5      n/a       n/a    n/a         22-flow-trials.rst
+   23   SRAM clock gates       global route  -20.5     -172        n/a       0         n/a    n/a         23-release.rst
+   23b  SRAM clock gates       detail route  -35.4     -1,373      -7.3      n/a       0      n/a         23-release.rst
+   23c  SRAM clock gates       final         2.2       0           5.1       n/a       0      12,850 um2  23-release.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -110,6 +113,12 @@ tree rows use the scaled wire estimate, its global-route row is before that stag
 its rows from global routing on give the hold figure at FF, and its final row is the sign-off
 run's (SIGNOFF FAIL on 7 slew pins). Row 22k is trial K2 of runs/22-flow-trials.rst, from
 trial H's placement, with the hold figure at FF.
+Run 23 is ``make signoff THREADS=8`` from an empty build folder with the flow options as
+defaults and the scaled slew repair at global route (trial N of runs/23-flow-trials.rst), on
+commit 9353c3c with the defaults set. Its global-route row is the end of that stage, after both
+setup repairs and the slew repairs, its rows from detailed routing on give the hold figure at FF,
+and its final row is the sign-off run's (SIGNOFF PASS). Its build folder was lost with its
+machine, so its record gives the figures read while it ran.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

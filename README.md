@@ -72,7 +72,7 @@ says otherwise.
 | hold | WNS >= 0 at every corner | met in both modes; +3.9 ps at FF, +11.0 ps (func) and +9.8 ps (shift) at TT, +20.6 ps at SS | signoff slack check |
 | slew | 320 ps | no pin over at any corner; worst 319.3 ps at SS, 297.3 at TT, 311.7 at FF | signoff electrical check |
 | capacitance | Liberty limits | within | signoff electrical check |
-| throughput, sustained workload | at most 112 cycles per compression | 106.84 | signoff bench check |
+| throughput, sustained workload (testbench run `workload`, counted as in the specification, section Schedule and throughput) | at most 112 cycles per compression | 106.84 | signoff bench check |
 | S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | tests/lane |
 | lane stage balance, each lane | worst setup slacks within 100 ps | 51.9 and 84.6 ps (96.4 and 104.7 ps after placement, ideal clocks) | build/flow/reports/stage_slack.txt |
 | fanout after cloning | at most 32 sinks, stall path included | 32 | build/flow/reports/cloning.txt, scripts/check_fanout.tcl |
