@@ -152,6 +152,294 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // Minimum core reset against single handshake accesses
+  // ---------------------------------------------------------------------
+
+  int pattern_version = 128;
+  int sweep_accesses = 0;
+  int sweep_okay = 0;
+  int sweep_wrong = 0;
+
+  // FRAME_ERRORS model, cleared by the core reset only
+  int   frame_model = 0;
+  logic window_open = 1'b0;
+  int   window_low = 0;
+  int   window_high = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      frame_model = 0;
+    end else if (error_frame && frame_model < 16'hFFFF) begin
+      frame_model++;
+    end
+    if (window_open) begin
+      if (frame_model < window_low) begin
+        window_low = frame_model;
+      end
+      window_high = frame_model;
+    end
+  end
+
+  // pick new contents that differ from the row
+  function automatic logic [255:0] fresh_row(input int row);
+    logic [255:0] data;
+    do begin
+      pattern_version = (pattern_version + 1) % 256;
+      data = row_pattern(row, pattern_version);
+    end while (data === defaults_table[row]);
+    return data;
+  endfunction
+
+  task automatic stage_row(input int row, input logic [255:0] data);
+    for (int w = 0; w < 7; w++) begin
+      ahb_write(12'h800 | 12'(row << 5) | 12'(w << 2), data[32 * w +: 32], 1'b0);
+    end
+  endtask
+
+  // count one access of a sweep
+  task automatic note_access(input int errors_before, input logic error_response);
+    sweep_accesses++;
+    if (!error_response) begin
+      sweep_okay++;
+    end
+    if (errors != errors_before) begin
+      sweep_wrong++;
+    end
+  endtask
+
+  // print the tally and clear it
+  // A sweep that never saw the outcome it was built to reach has not run.
+  task automatic report_sweep(input string label, input logic need_okay, input logic need_error);
+    $display("  %s: %0d accesses, %0d OKAY, %0d ERROR, %0d wrong", label, sweep_accesses, sweep_okay,
+             sweep_accesses - sweep_okay, sweep_wrong);
+    if (need_okay && sweep_okay == 0) begin
+      fail($sformatf("%s: no access answered OKAY", label));
+    end
+    if (need_error && sweep_okay == sweep_accesses) begin
+      fail($sformatf("%s: no access answered ERROR", label));
+    end
+    sweep_accesses = 0;
+    sweep_okay = 0;
+    sweep_wrong = 0;
+  endtask
+
+  // ENABLE then, in the next transfer, a table access that the core refuses.
+  // The core reset falls offset ps after the access's address phase.
+  task automatic refusal_meets_core_reset(input logic write, input int offset, input int phase, input int phases,
+                                          input logic with_reset);
+    logic [255:0] old_row;
+    logic [255:0] new_row;
+    logic [11:0]  address;
+    int           row;
+    int           word;
+    int           writes_before;
+    int           errors_before;
+    errors_before = errors;
+    row = 2 + $urandom(seed) % 62;
+    word = write ? 7 : $urandom(seed) % 8;
+    address = 12'h800 | 12'(row << 5) | 12'(word << 2);
+    old_row = defaults_table[row];
+    new_row = fresh_row(row);
+    if (write) begin
+      stage_row(row, new_row);
+    end
+    writes_before = table_writes;
+
+    // run the pair with the reset beside it
+    align_core_phase(phase, phases);
+    #1;
+    queue_transfer(ADDRESS_CONTROL, 1'b1, 32'h0000_0001);
+    queue_transfer(address, write, new_row[32 * word +: 32]);
+    fork
+      begin
+        skip_align = 1'b1;
+        run_transfers();
+        skip_align = 1'b0;
+      end
+      begin
+        if (with_reset) begin
+          #(4 * hclk_half - 1 + offset);
+          core_rst_n = 1'b0;
+          #(2 * core_half * core_reset_cycles());
+          core_rst_n = 1'b1;
+        end
+      end
+    join
+
+    // check the response
+    if (!transfer_done[1]) begin
+      fail($sformatf("row %0d %s not answered, reset at %0d ps", row, write ? "write" : "read", offset));
+    end else if (!transfer_error[1] && write) begin
+      fail($sformatf("refused write of row %0d answered OKAY, reset at %0d ps", row, offset));
+    end else if (!transfer_error[1] && transfer_read[1] !== old_row[32 * word +: 32]) begin
+      fail($sformatf("refused read of row %0d word %0d answered OKAY with %h, row holds %h, reset at %0d ps",
+                     row, word, transfer_read[1], old_row[32 * word +: 32], offset));
+    end else if (!transfer_error[1]) begin
+      fail($sformatf("refused read of row %0d answered OKAY, reset at %0d ps", row, offset));
+    end
+    if (!with_reset && transfer_cycles[1] < 4) begin
+      fail($sformatf("access after ENABLE answered after %0d cycles, not refused by the core", transfer_cycles[1]));
+    end
+
+    // stop the core again and check the row
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
+    wait_core_stopped();
+    if (table_writes != writes_before || defaults_table[row] !== old_row) begin
+      fail($sformatf("refused write changed row %0d, reset at %0d ps", row, offset));
+    end
+    if (write) begin
+      check_row(row, old_row);
+    end
+    note_access(errors_before, transfer_error[1]);
+  endtask
+
+  // Sweep the reset's fall over ten hclk cycles from the address phase, which
+  // spans the core's serve and the fabric response, at three core phases.
+  task automatic refusal_sweep(input logic write, input string name);
+    int span;
+    int step;
+    span = 20 * hclk_half;
+    step = core_half;
+    $display("test %s (reset %0d core cycles, fall 0 to %0d ps in %0d ps steps)", name, core_reset_cycles(),
+             span, step);
+    refusal_meets_core_reset(write, 0, 0, 1, 1'b0);
+    $display("  without reset: ERROR after %0d hclk cycles", transfer_cycles[1]);
+    report_sweep("reference", 1'b0, 1'b1);
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int offset = 0; offset <= span; offset += step) begin
+        refusal_meets_core_reset(write, offset, phase, 3, 1'b1);
+      end
+      report_sweep($sformatf("phase %0d of 3", phase), 1'b0, 1'b1);
+    end
+    finish_test(name);
+  endtask
+
+  // kind 0 word 7 write, 1 FRAME_ERRORS read, 2 ERROR_CLEAR of FRAME
+  // The address phase falls delay ps after core_rst_n falls.
+  task automatic access_across_core_reset(input int kind, input int delay);
+    logic [255:0] old_row;
+    logic [255:0] new_row;
+    logic [31:0]  value;
+    int           row;
+    int           hclk_period;
+    int           edges;
+    int           errors_before;
+    logic         answered_error;
+    errors_before = errors;
+    hclk_period = 2 * hclk_half;
+    row = 2 + $urandom(seed) % 62;
+    old_row = defaults_table[row];
+    new_row = fresh_row(row);
+
+    // stage the row, or count errors that the reset must clear
+    if (kind == 0) begin
+      stage_row(row, new_row);
+    end else begin
+      pulse_errors(3'b101, 5, 0);
+    end
+
+    // reset, errors after its release, and the access
+    @(posedge hclk);
+    edges = (delay + hclk_period - 1) / hclk_period;
+    if (edges < 1) begin
+      edges = 1;
+    end
+    fork
+      begin
+        #(edges * hclk_period - delay);
+        core_rst_n = 1'b0;
+        #(2 * core_half * core_reset_cycles());
+        core_rst_n = 1'b1;
+      end
+      begin
+        if (kind != 0) begin
+          @(posedge core_rst_n);
+          @(posedge core_reset_n);
+          #2;
+          error_frame = 1'b1;
+          error_order = 1'b1;
+          repeat ((kind == 1) ? 3 : 1) @(posedge core_clk);
+          #2;
+          error_frame = 1'b0;
+          error_order = 1'b0;
+        end
+      end
+      begin
+        repeat (edges - 1) @(posedge hclk);
+        #1;
+        case (kind)
+          0: queue_transfer(12'h800 | 12'(row << 5) | 12'h01C, 1'b1, new_row[255:224]);
+          1: queue_transfer(ADDRESS_FRAME, 1'b0, 32'd0);
+          default: queue_transfer(ADDRESS_CLEAR, 1'b1, 32'h0000_0002);
+        endcase
+        window_low = frame_model;
+        window_high = frame_model;
+        window_open = 1'b1;
+        skip_align = 1'b1;
+        run_transfers();
+        skip_align = 1'b0;
+        window_open = 1'b0;
+      end
+    join
+    answered_error = transfer_error[0];
+    value = transfer_read[0];
+    if (!transfer_done[0]) begin
+      fail($sformatf("access kind %0d at %0d ps not answered", kind, delay));
+    end
+    wait_core_stopped();
+
+    // an ERROR left no trace, an OKAY did the whole access
+    case (kind)
+      0: begin
+        if (defaults_table[row] !== (answered_error ? old_row : new_row)) begin
+          fail($sformatf("row %0d write answered %s holds %s, address phase %0d ps into the reset", row,
+                         answered_error ? "ERROR" : "OKAY",
+                         (defaults_table[row] === new_row) ? "the new row" :
+                         (defaults_table[row] === old_row) ? "the old row" : "a torn row", delay));
+        end
+        check_row(row, answered_error ? old_row : new_row);
+      end
+      1: begin
+        if (!answered_error && (value < window_low || value > window_high)) begin
+          fail($sformatf("FRAME_ERRORS read %0d, count was %0d to %0d, address phase %0d ps into the reset",
+                         value, window_low, window_high, delay));
+        end
+        ahb_check(ADDRESS_FRAME, 32'd3);
+      end
+      default: begin
+        ahb_read(ADDRESS_FRAME, value, 1'b0);
+        if (value !== (answered_error ? 32'd1 : 32'd0)) begin
+          fail($sformatf("ERROR_CLEAR answered %s left FRAME_ERRORS at %0d, address phase %0d ps into the reset",
+                         answered_error ? "ERROR" : "OKAY", value, delay));
+        end
+        ahb_check(ADDRESS_ORDER, 32'd1);
+        ahb_check(ADDRESS_STATUS, answered_error ? 32'h0000_000B : 32'h0000_0009);
+      end
+    endcase
+    note_access(errors_before, answered_error);
+  endtask
+
+  // Sweep the address phase from the fall of a minimum core reset to five
+  // hclk cycles after CORE_RESET is due to clear, in steps of at most one
+  // core cycle and at least eight per hclk cycle.
+  task automatic core_reset_sweep(input int kind, input string name);
+    int span;
+    int step;
+    span = 2 * core_half * (core_reset_cycles() + 3) + 10 * hclk_half;
+    step = hclk_half / 4;
+    if (step > 2 * core_half) begin
+      step = 2 * core_half;
+    end
+    $display("test %s (hclk %0d ps, core %0d ps, reset %0d core cycles, address phase 0 to %0d ps in %0d ps steps)",
+             name, 2 * hclk_half, 2 * core_half, core_reset_cycles(), span, step);
+    for (int delay = 0; delay <= span; delay += step) begin
+      access_across_core_reset(kind, delay);
+    end
+    report_sweep(name, 1'b1, 1'b1);
+    finish_test(name);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
 
@@ -521,6 +809,25 @@
       end
       reset_sweep(3, $sformatf("clock_ratio_%0d", ratio));
     end
+
+    // minimum core reset at the functional clocks
+    hclk_half = 1250;
+    core_half = 455;
+    reset_both();
+    wait_core_stopped();
+    refusal_sweep(1'b1, "refused_write_meets_core_reset");
+    refusal_sweep(1'b0, "refused_read_meets_core_reset");
+    core_reset_sweep(0, "table_write_across_core_reset");
+    core_reset_sweep(1, "count_read_across_core_reset");
+    core_reset_sweep(2, "clear_across_core_reset");
+
+    // and with hclk eight times slower and more
+    hclk_half = 10000;
+    reset_both();
+    wait_core_stopped();
+    core_reset_sweep(0, "table_write_across_core_reset_slow_hclk");
+    core_reset_sweep(1, "count_read_across_core_reset_slow_hclk");
+    core_reset_sweep(2, "clear_across_core_reset_slow_hclk");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -103,12 +103,23 @@ module ahb_config_tb;
   // Minimum reset lengths, from the clock periods
   // ---------------------------------------------------------------------
 
+  // Take the longest of 9 core cycles, 3 hclk cycles and 3 + ceil((2 Th + 50 ps) / Tc)
+  // core cycles. The last term lets a request raised just before CORE_RESET
+  // reaches the hclk side cross into the core before the core looks for it.
   function automatic int core_reset_cycles();
     int core_period;
     int hclk_period;
+    int cycles;
     core_period = 2 * core_half;
     hclk_period = 2 * hclk_half;
-    return 2 + (2 * hclk_period + core_period - 1) / core_period;
+    cycles = 3 + (2 * hclk_period + 50 + core_period - 1) / core_period;
+    if (cycles < 9) begin
+      cycles = 9;
+    end
+    if (cycles * core_period < 3 * hclk_period) begin
+      cycles = (3 * hclk_period + core_period - 1) / core_period;
+    end
+    return cycles;
   endfunction
 
   function automatic int fabric_reset_cycles();
@@ -407,6 +418,41 @@ module ahb_config_tb;
   task automatic wait_hclk_levels();
     repeat (6) @(posedge core_clk);
     repeat (4) @(posedge hclk);
+  endtask
+
+  // poll STATUS until CORE_RESET reads 0 and STOPPED reads 1
+  task automatic wait_core_stopped();
+    logic [31:0] status;
+    int polls;
+    status = 32'd0;
+    polls = 0;
+    while (polls < 200 && !(status[4] === 1'b0 && status[0] === 1'b1)) begin
+      ahb_read(ADDRESS_STATUS, status, 1'b0);
+      polls++;
+    end
+    if (!(status[4] === 1'b0 && status[0] === 1'b1)) begin
+      fail($sformatf("STATUS stuck at %h, core not out of reset and stopped", status));
+    end
+  endtask
+
+  // time of the last core_clk edge, for phase alignment
+  time core_edge_time = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $time;
+  end
+
+  // wait for an hclk edge in one bin of the core_clk phase
+  task automatic align_core_phase(input int phase, input int phases);
+    int since;
+    for (int k = 0; k < 400; k++) begin
+      @(posedge hclk);
+      since = int'($time - core_edge_time) % (2 * core_half);
+      if (since * phases / (2 * core_half) == phase) begin
+        return;
+      end
+    end
+    fail($sformatf("no hclk edge found in core phase bin %0d of %0d", phase, phases));
   endtask
 
   function automatic logic [255:0] row_pattern(input int row, input int version);
