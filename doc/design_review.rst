@@ -5,7 +5,7 @@ The plan was read against the requirements by reviewers who had no part in it, e
 one kind of failure: ordinary operation, limits with errors and mode changes, and the budgets.
 Every finding came with a failing case. The plan was then fixed, and the fixes relax no target.
 A later change to the control logic had the same kind of review, and its four cases are listed
-as C1 to C4. The SRAM clock gates, added after RTL freeze, had a review of their own (G1 to G7). The build exposed three more faults, listed as B1 to B3. The right-hand column
+as C1 to C4. The SRAM clock gates, added after RTL freeze, had a review of their own (G1 to G7). The build exposed three more faults, listed as B1 to B3. Two faults of the configuration handshake under a core reset were found after release 1.1, which carries them, and are listed as H1 and H2. The right-hand column
 names the test or run that covers each fix. A bench run is one of the nine runs of
 ``tb/smu_tb.sv`` (``+test=NAME``), and a unit case is named by its file and case.
 
@@ -204,6 +204,36 @@ Found in the build
        Vt slower, which brings the stages together.
      - ``scripts/lane_stage_timing.sh``, run 02 (280 ps), run 04 (99.4 ps, no margin left) and
        run 08 (80.2 ps after placement of the frozen RTL)
+
+Found after release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - The core reset cleared the refusal that goes with the acknowledge. A core reset that fell
+       after the ``hclk`` side had taken the acknowledge of a refused defaults access turned its
+       ERROR into OKAY, and a refused row read returned 0.
+     - The refusal has no reset, like the response that it belongs to, so it holds from the
+       serve until the next serve.
+     - ``tests/config``, cases refused_write_meets_core_reset and refused_read_meets_core_reset
+       (165 reset phases each)
+   * - H2
+     - A request raised in the ``hclk`` cycle in which the CORE_RESET flag arrived could reach
+       the core after its release. The core then performed a row write or a clear that the bus
+       answered with ERROR.
+     - The ``hclk`` side raises no request while it sees the flag. After its release the core
+       looks for a cut request from its third cycle, and the minimum core reset length has a
+       term that lets such a request arrive by then (BAGPIPE-SMU interface, section Minimum
+       lengths).
+     - ``tests/config``, cases table_write_across_core_reset, count_read_across_core_reset and
+       clear_across_core_reset, at the functional clocks and with ``hclk`` at 20 ns
 
 SRAM clock gates
 ----------------

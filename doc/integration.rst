@@ -408,7 +408,12 @@ Known limitations
 -----------------
 
 The views of release 1.1 are written from run 20's final layout, which the whole sign-off run
-passed (SIGNOFF PASS) with nothing pending. The figures are in the README, sections Release 1.1
+passed (SIGNOFF PASS) with nothing pending. Release 1.1 carries two faults of the configuration
+handshake under a core reset (BAGPIPE-SMU design review, H1 and H2): a refused defaults access
+cut by a core reset can end with OKAY, and a row write or clear taken as a core reset ends can
+end with ERROR and still be performed. With release 1.1, assert ``core_rst_n`` only while no
+handshake access is in progress, and start none from the assertion of a core reset until
+STATUS.CORE_RESET reads 0 after it. The figures are in the README, sections Release 1.1
 and Targets and results, and in the release notes.
 
 * The margins are thin: setup at SS +2.1 ps, hold at FF +3.9 ps, and the worst slew at SS 0.7 ps

@@ -409,9 +409,9 @@ cancelled. Once it sees the flag, the ``hclk`` side raises no request and ends a
 with ERROR. A request that it raised just before, while the flag was still crossing, may reach
 the core late. The core therefore looks for a cut request only from the third cycle after its
 release, and waits until it sees that request low before it serves again. The third term of the
-minimum lets such a request reach the core by then, with each synchronizer taking two or three
-edges and 50 ps for a first flop to resolve, so that a reset never performs an access that it
-has cut.
+minimum lets such a request reach the core by then, so that a reset never performs an access
+that it has cut. It takes each synchronizer as two edges, or three when its input changes less
+than 50 ps before the first sampling edge and the first flop resolves to the old value.
 
 ``hresetn`` must stay low for at least 4 ``hclk`` cycles (10 ns) with the functional clocks. For
 other clocks the minimum is the larger of 2 and ceil(12 Tc / Th) - 1 ``hclk`` cycles, where Tc

@@ -787,7 +787,9 @@ and gives the activity for power), ``batches``, ``errors``, ``backpressure``, ``
 Release 1.1 (commit 2e5a235) was built by run 20 with ``make signoff`` from an empty build
 folder. The whole sign-off run ended SIGNOFF PASS with 28 checks passed, none failed or open,
 and the pending list empty, and the release bars (``make release``) on the same files passed
-with 29 checks. The figures of run 20 that the other sections do not give are:
+with 29 checks. Release 1.1 carries two faults of the configuration handshake under a core
+reset, which its tests did not reach and which have been mended since (BAGPIPE-SMU design
+review, H1 and H2). The figures of run 20 that the other sections do not give are:
 
 ==================================  ==========================================  ==============
 Check                               Run 20                                      Limit
