@@ -233,7 +233,9 @@ Found after release 1.1
        term that lets such a request arrive by then (BAGPIPE-SMU interface, section Minimum
        lengths).
      - ``tests/config``, cases table_write_across_core_reset, count_read_across_core_reset and
-       clear_across_core_reset, at the functional clocks and with ``hclk`` at 20 ns
+       clear_across_core_reset, at the functional clocks and with ``hclk`` at 20 ns, and the
+       late_synchronizers cases, whose synchronizer model takes a change less than 50 ps before
+       an edge one edge late (they fail without the core's wait at ``hclk`` 2.7 ns)
 
 SRAM clock gates
 ----------------

@@ -314,17 +314,58 @@
     finish_test(name);
   endtask
 
+  // an ERROR left no trace, an OKAY did the whole access
+  task automatic judge_across_reset(input int kind, input int row, input logic [255:0] old_row,
+                                    input logic [255:0] new_row, input int delay, input int errors_before);
+    logic [31:0] value;
+    logic        answered_error;
+    answered_error = transfer_error[0];
+    value = transfer_read[0];
+    if (!transfer_done[0]) begin
+      fail($sformatf("access kind %0d at %0d ps not answered", kind, delay));
+    end
+    wait_core_stopped();
+
+    // check the effect
+    case (kind)
+      0: begin
+        if (defaults_table[row] !== (answered_error ? old_row : new_row)) begin
+          fail($sformatf("row %0d write answered %s holds %s, address phase %0d ps into the reset", row,
+                         answered_error ? "ERROR" : "OKAY",
+                         (defaults_table[row] === new_row) ? "the new row" :
+                         (defaults_table[row] === old_row) ? "the old row" : "a torn row", delay));
+        end
+        check_row(row, answered_error ? old_row : new_row);
+      end
+      1: begin
+        if (!answered_error && (value < window_low || value > window_high)) begin
+          fail($sformatf("FRAME_ERRORS read %0d, count was %0d to %0d, address phase %0d ps into the reset",
+                         value, window_low, window_high, delay));
+        end
+        ahb_check(ADDRESS_FRAME, 32'd3);
+      end
+      default: begin
+        ahb_read(ADDRESS_FRAME, value, 1'b0);
+        if (value !== (answered_error ? 32'd1 : 32'd0)) begin
+          fail($sformatf("ERROR_CLEAR answered %s left FRAME_ERRORS at %0d, address phase %0d ps into the reset",
+                         answered_error ? "ERROR" : "OKAY", value, delay));
+        end
+        ahb_check(ADDRESS_ORDER, 32'd1);
+        ahb_check(ADDRESS_STATUS, answered_error ? 32'h0000_000B : 32'h0000_0009);
+      end
+    endcase
+    note_access(errors_before, answered_error);
+  endtask
+
   // kind 0 word 7 write, 1 FRAME_ERRORS read, 2 ERROR_CLEAR of FRAME
   // The address phase falls delay ps after core_rst_n falls.
   task automatic access_across_core_reset(input int kind, input int delay);
     logic [255:0] old_row;
     logic [255:0] new_row;
-    logic [31:0]  value;
     int           row;
     int           hclk_period;
     int           edges;
     int           errors_before;
-    logic         answered_error;
     errors_before = errors;
     hclk_period = 2 * hclk_half;
     row = 2 + $urandom(seed) % 62;
@@ -381,42 +422,7 @@
         window_open = 1'b0;
       end
     join
-    answered_error = transfer_error[0];
-    value = transfer_read[0];
-    if (!transfer_done[0]) begin
-      fail($sformatf("access kind %0d at %0d ps not answered", kind, delay));
-    end
-    wait_core_stopped();
-
-    // an ERROR left no trace, an OKAY did the whole access
-    case (kind)
-      0: begin
-        if (defaults_table[row] !== (answered_error ? old_row : new_row)) begin
-          fail($sformatf("row %0d write answered %s holds %s, address phase %0d ps into the reset", row,
-                         answered_error ? "ERROR" : "OKAY",
-                         (defaults_table[row] === new_row) ? "the new row" :
-                         (defaults_table[row] === old_row) ? "the old row" : "a torn row", delay));
-        end
-        check_row(row, answered_error ? old_row : new_row);
-      end
-      1: begin
-        if (!answered_error && (value < window_low || value > window_high)) begin
-          fail($sformatf("FRAME_ERRORS read %0d, count was %0d to %0d, address phase %0d ps into the reset",
-                         value, window_low, window_high, delay));
-        end
-        ahb_check(ADDRESS_FRAME, 32'd3);
-      end
-      default: begin
-        ahb_read(ADDRESS_FRAME, value, 1'b0);
-        if (value !== (answered_error ? 32'd1 : 32'd0)) begin
-          fail($sformatf("ERROR_CLEAR answered %s left FRAME_ERRORS at %0d, address phase %0d ps into the reset",
-                         answered_error ? "ERROR" : "OKAY", value, delay));
-        end
-        ahb_check(ADDRESS_ORDER, 32'd1);
-        ahb_check(ADDRESS_STATUS, answered_error ? 32'h0000_000B : 32'h0000_0009);
-      end
-    endcase
-    note_access(errors_before, answered_error);
+    judge_across_reset(kind, row, old_row, new_row, delay, errors_before);
   endtask
 
   // Sweep the address phase from the fall of a minimum core reset to five
@@ -439,6 +445,186 @@
     finish_test(name);
   endtask
 
+`ifdef SYNC_MODEL
+  // ---------------------------------------------------------------------
+  // Cut request against late first flops
+  // ---------------------------------------------------------------------
+
+  int since_release = -1;
+  logic request_seen = 1'b0;
+  int arrivals_in_reset = 0;
+  int arrivals_after [0:4];
+
+  // Count where each request reaches the core side, in reset or in the first
+  // five cycles after its release. The core serves one that arrives after it
+  // looked, so its wait must cover every late arrival.
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      since_release = 0;
+      if (dut.request_sync && !request_seen) begin
+        arrivals_in_reset++;
+      end
+    end else if (since_release >= 0) begin
+      if (dut.request_sync && !request_seen) begin
+        arrivals_after[since_release]++;
+      end
+      since_release = (since_release < 4) ? since_release + 1 : -1;
+    end
+    request_seen = dut.request_sync;
+  end
+
+  // kind 0 word 7 write, 2 ERROR_CLEAR of FRAME
+  // core_rst_n falls lead ps before a core_clk edge and the address phase
+  // comes delay ps after the fall. The clocks run free, so the task waits for
+  // the hclk edge whose core phase fits, to within 5 ps.
+  task automatic access_at_reset_phase(input int kind, input int lead, input int delay);
+    logic [255:0] old_row;
+    logic [255:0] new_row;
+    int           row;
+    int           errors_before;
+    int           hclk_period;
+    int           core_period;
+    time          hclk_edge;
+    time          address_edge;
+    time          core_edge;
+    time          fall;
+    time          residue;
+    errors_before = errors;
+    hclk_period = 2 * hclk_half;
+    core_period = 2 * core_half;
+    row = 2 + $urandom(seed) % 62;
+    old_row = defaults_table[row];
+    new_row = fresh_row(row);
+
+    // stage the row, or count errors that the reset must clear
+    if (kind == 0) begin
+      stage_row(row, new_row);
+    end else begin
+      pulse_errors(3'b101, 5, 0);
+    end
+
+    // find the address phase edge
+    @(posedge hclk);
+    #2;
+    hclk_edge = $time - 2;
+    address_edge = 0;
+    for (int steps = 2 + delay / hclk_period; steps < 2000 && address_edge == 0; steps++) begin
+      core_edge = hclk_edge + steps * hclk_period - delay + lead;
+      residue = (core_edge - core_edge_time) % core_period;
+      if (residue <= 5 || residue >= core_period - 5) begin
+        address_edge = hclk_edge + steps * hclk_period;
+        core_edge = core_edge_time + (core_edge - core_edge_time + core_period / 2) / core_period * core_period;
+      end
+    end
+    if (address_edge == 0) begin
+      fail($sformatf("no hclk edge %0d ps after a fall %0d ps before a core edge", delay, lead));
+      return;
+    end
+    fall = core_edge - lead;
+
+    // reset, errors after its release, and the access
+    fork
+      begin
+        #(fall - $time);
+        core_rst_n = 1'b0;
+        #(core_period * core_reset_cycles());
+        core_rst_n = 1'b1;
+      end
+      begin
+        if (kind != 0) begin
+          @(posedge core_rst_n);
+          @(posedge core_reset_n);
+          #2;
+          error_frame = 1'b1;
+          error_order = 1'b1;
+          @(posedge core_clk);
+          #2;
+          error_frame = 1'b0;
+          error_order = 1'b0;
+        end
+      end
+      begin
+        #(address_edge - hclk_period + 1 - $time);
+        if (kind == 0) begin
+          queue_transfer(12'h800 | 12'(row << 5) | 12'h01C, 1'b1, new_row[255:224]);
+        end else begin
+          queue_transfer(ADDRESS_CLEAR, 1'b1, 32'h0000_0002);
+        end
+        skip_align = 1'b1;
+        run_transfers();
+        skip_align = 1'b0;
+      end
+    join
+    judge_across_reset(kind, row, old_row, new_row, int'(address_edge - fall), errors_before);
+  endtask
+
+  // Sweep the address phase in 20 ps steps over the hclk cycles in which the
+  // fabric side can raise the request just before it sees CORE_RESET.
+  task automatic late_window_sweep(input int kind, input int lead, input logic need_late_arrival,
+                                   input string name);
+    int first;
+    int last;
+    int reset_late;
+    int flag_late;
+    int request_late;
+    int late_mode;
+    late_mode = u_core_reset.mode;
+    first = lead + 4 * core_half;
+    last = lead + 6 * core_half + 2 * hclk_half + 100;
+    $display("test %s (hclk %0d ps, core %0d ps, reset %0d core cycles falling %0d ps before an edge, address phase %0d to %0d ps in 20 ps steps)",
+             name, 2 * hclk_half, 2 * core_half, core_reset_cycles(), lead, first, last);
+    reset_late = u_core_reset.late_count;
+    flag_late = dut.u_core_reset_sync.late_count;
+    request_late = dut.u_request_sync.late_count;
+    arrivals_in_reset = 0;
+    for (int k = 0; k < 5; k++) begin
+      arrivals_after[k] = 0;
+    end
+
+    for (int delay = first; delay <= last; delay += 20) begin
+      access_at_reset_phase(kind, lead, delay);
+    end
+
+    // report where the cut requests arrived
+    reset_late = u_core_reset.late_count - reset_late;
+    flag_late = dut.u_core_reset_sync.late_count - flag_late;
+    request_late = dut.u_request_sync.late_count - request_late;
+    $display("  late first flops: reset %0d, CORE_RESET %0d, request %0d", reset_late, flag_late, request_late);
+    $display("  requests reaching the core: %0d in reset, %0d %0d %0d %0d %0d at 0 to 4 cycles after release",
+             arrivals_in_reset, arrivals_after[0], arrivals_after[1], arrivals_after[2], arrivals_after[3],
+             arrivals_after[4]);
+    report_sweep(name, 1'b0, 1'b1);
+    if (reset_late == 0) begin
+      fail($sformatf("%s: the reset synchronizer never resolved late", name));
+    end
+    if (need_late_arrival && late_mode == sync_late::MODE_ASSERT
+        && arrivals_after[1] + arrivals_after[2] + arrivals_after[3] + arrivals_after[4] == 0) begin
+      fail($sformatf("%s: no cut request reached the core after its first cycle out of reset", name));
+    end
+    finish_test(name);
+  endtask
+
+  // late first flops at the functional clocks and near Th = 3 Tc
+  // A cut request can reach the core after its first cycle out of reset only
+  // when the fall, CORE_RESET and the request all resolve late and the
+  // release does not, which the assert mode gives. With 2 Th just under a
+  // multiple of Tc (hclk 2700 ps) that happens at two address phases, while at
+  // the functional clocks the request arrives by the first cycle at the latest.
+  task automatic run_late_window_cases();
+    hclk_half = 1250;
+    core_half = 455;
+    reset_both();
+    wait_core_stopped();
+    late_window_sweep(0, 20, 1'b0, "table_write_late_synchronizers");
+    late_window_sweep(2, 20, 1'b0, "clear_late_synchronizers");
+    hclk_half = 1350;
+    reset_both();
+    wait_core_stopped();
+    late_window_sweep(0, 20, 1'b1, "table_write_late_synchronizers_hclk_2700");
+    late_window_sweep(2, 20, 1'b1, "clear_late_synchronizers_hclk_2700");
+  endtask
+`endif
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -453,6 +639,13 @@
     end
     reset_both();
     wait_stopped(1'b1);
+`ifdef SYNC_MODEL
+    if ($test$plusargs("late_only")) begin
+      run_late_window_cases();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+`endif
 
     // every register and its reset value
     $display("test register_map");
@@ -828,6 +1021,10 @@
     core_reset_sweep(0, "table_write_across_core_reset_slow_hclk");
     core_reset_sweep(1, "count_read_across_core_reset_slow_hclk");
     core_reset_sweep(2, "clear_across_core_reset_slow_hclk");
+
+`ifdef SYNC_MODEL
+    run_late_window_cases();
+`endif
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
