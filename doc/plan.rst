@@ -830,8 +830,8 @@ traces metal to cell pins. Every timing and power figure through a macro rests o
 typical-only SRAM views with a 10% derate and is an estimate, and the GDS holds the SRAMs as
 empty cells.
 
-The SRAM clock gates (section `Memories`_) came after release 1.1. On the RTL with them
-(commit 2ab69c3) the sign-off bench check passes all nine runs and measures the same 106.84
-cycles a compression.
-The flow, the rest of the sign-off and the own scripts have not been run on that RTL, so every
-layout, timing and power figure in this document is release 1.1's.
+The SRAM clock gates (section `Memories`_) and the mend of the configuration handshake under a
+core reset (BAGPIPE-SMU design review, H1 and H2) came after release 1.1. The sign-off bench
+check measures the same 106.84 cycles a compression with them. Runs 21 to 24 laid them out, and
+the README gives run 24's figures. Every layout, timing and power figure in this document that
+names no other run is release 1.1's.

@@ -1,34 +1,47 @@
 BAGPIPE-SMU release notes
 =========================
 
-Release 1.2 (not made)
+Main since release 1.1
 ----------------------
 
-Release 1.2 is not made yet. Its candidate, run 22 (runs/22-release-candidate.rst), ran
-``make signoff`` with the flow options ``LANE_REGIONS=1 SRAM_CLOCK_DIRECT=1
-WIRE_RC_SCALE="1.08 1.25"`` from an empty build folder on commit 88aff20 and ended SIGNOFF FAIL
-on 7 pins over the slew limit, and its own check of the lanes' stage spread failed on lane 0.
-Against release 1.1, target by target:
+No release has been made since release 1.1. Main differs from it in two RTL changes, the SRAM
+clock gates and the mend of the configuration handshake under a core reset (BAGPIPE-SMU design
+review, G1 to G7, H1 and H2), and in the flow options that run 23 signed off with, which are now
+the defaults. Run 23 signed off the flow options on the RTL before the mend, and its build
+folder was lost before its figures were committed. Run 24 laid out main's RTL from an empty
+build folder (commit c6c5db3) and ended SIGNOFF FAIL on setup and one hold endpoint, so main is
+not signed off. Against release 1.1, target by target:
 
-=========================  ==============  ==============  ===============
-figure                     release 1.1     run 22          release 1.2 aim
-=========================  ==============  ==============  ===============
-power at TT                90.0 mW         66.9 mW         72.0 mW
-core_clk skew at SS        85.5 ps         66.9 ps         50 ps
-setup at SS                +2.1 ps         +5.2 ps         +10 ps
-hold at FF                 +3.9 ps         +5.1 ps         +5 ps
-worst slew at SS           319.3 ps        345.5 ps        300 ps
-cells                      93,803          94,968          93,803
-cell area                  12,635 um2      12,793 um2      12,635 um2
-lane stage spread          51.9, 84.6 ps   130.0, 41.6 ps  100 ps
-=========================  ==============  ==============  ===============
+=========================  ==============  ==============  ==============  ===============
+figure                     release 1.1     run 23          run 24          release 1.2 aim
+=========================  ==============  ==============  ==============  ===============
+power at TT                90.0 mW         66.96 mW        65.99 mW        72.0 mW
+core_clk skew at SS        85.5 ps         65.1 ps         66.4 ps         50 ps
+setup at SS                +2.1 ps         +2.2 ps         -49.2 ps        +10 ps
+hold at FF                 +3.9 ps         +5.1 ps         -6.2 ps         +5 ps
+worst slew at SS           319.3 ps        301.1 ps        292.8 ps        300 ps
+cells                      93,803          not kept        94,507          93,803
+cell area                  12,635 um2      12,850 um2      12,745 um2      12,635 um2
+lane stage spread          51.9, 84.6 ps   132.1, 39.7 ps  168.4, 56.9 ps  100 ps
+handshake faults           carried         carried         mended
+=========================  ==============  ==============  ==============  ===============
 
-Power fell because each SRAM wrapper now gates its macro's clock with the chip enable. Both lanes
-now lie in one piece each, from the lane regions. Release 1.1 stays the signed-off build: check
-out commit 2e5a235 and run ``make signoff THREADS=8``.
+Power fell because each SRAM wrapper gates its macro's clock with the chip enable. The slew
+margin came from the global route's slew repair on wires scaled as extracted. Both lanes lie in
+one piece each, from the lane regions. Run 24's setup miss comes from three delay buffers that
+the tree builder put in front of the clock gate clone of ``u_linear_layer.partial_held[1]``
+(run record Run 24).
+
+Release 1.1 carries both handshake faults. To build it, check out commit 2e5a235 and run
+``make signoff THREADS=8``.
 
 Release 1.1
 -----------
+
+Release 1.1 carries two faults of the configuration handshake under a core reset (BAGPIPE-SMU
+design review, H1 and H2). A refused defaults access cut by a core reset can end with OKAY, and
+a row write or ERROR_CLEAR taken as a core reset ends can end with ERROR and still be performed.
+The integration notes, section Known limitations, give the use that avoids them.
 
 Release 1.1 is commit 2e5a235, built by run 20 from a fresh clone and an empty build folder.
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran the flow from synthesis to GDS and the

@@ -76,6 +76,12 @@ Rows without a record decided nothing new.
    23   SRAM clock gates       global route  -20.5     -172        n/a       0         n/a    n/a         23-release.rst
    23b  SRAM clock gates       detail route  -35.4     -1,373      -7.3      n/a       0      n/a         23-release.rst
    23c  SRAM clock gates       final         2.2       0           5.1       n/a       0      12,850 um2  23-release.rst
+   24   handshake mend         place         -56.2     -124        10.4      n/a       n/a    n/a         24-handshake-mend.rst
+   24b  handshake mend         cts+repair    -111.7    -5,967      25.3      n/a       n/a    n/a         24-handshake-mend.rst
+   24c  handshake mend         global route  -62.5     -3,843      n/a       0         n/a    n/a         24-handshake-mend.rst
+   24d  handshake mend         detail route  -77.7     -4,977      -11.2     n/a       0      n/a         24-handshake-mend.rst
+   24e  handshake mend         eco (Vt)      -49.2     -996        5.0       n/a       0      n/a         24-handshake-mend.rst
+   24f  handshake mend         final         -49.2     -996        -6.2      n/a       0      12,745 um2  24-handshake-mend.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -119,6 +125,11 @@ commit 9353c3c with the defaults set. Its global-route row is the end of that st
 setup repairs and the slew repairs, its rows from detailed routing on give the hold figure at FF,
 and its final row is the sign-off run's (SIGNOFF PASS). Its build folder was lost with its
 machine, so its record gives the figures read while it ran.
+Run 24 is ``make signoff THREADS=8`` from an empty build folder on commit c6c5db3, the mend of
+the configuration handshake with the flow options as defaults. Its placement and tree rows use
+the scaled wire estimate, its global-route row is the end of that stage, its rows from detailed
+routing on give the hold figure at FF, and its final row is the sign-off run's (SIGNOFF FAIL on
+setup and one hold endpoint).
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

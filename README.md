@@ -26,39 +26,54 @@ The release bars (`make release`, with the checkout at commit 6238fad, which add
 recorded figures) ended SIGNOFF PASS too, with 29 checks passed. Every figure in the next two
 sections is run 20's.
 
+Release 1.1 carries two faults of the configuration block's handshake under a core reset
+(doc/design_review.rst, H1 and H2). A refused defaults access cut by a core reset can end with
+OKAY, a refused row read then returning 0, and a row write or ERROR_CLEAR taken as a core reset
+ends can end with ERROR and still be performed. Main mends both. With release 1.1, assert
+core_rst_n only while no handshake access is in progress, and start none from the assertion of a
+core reset until STATUS.CORE_RESET reads 0 after it (doc/integration.rst, Known limitations).
+
 Release 1.0 (commit abade71, run 14, runs/14-release.rst) was not signed off: setup at SS missed
 by 23.5 ps on 10 endpoints and 129 pins were over the slew limit. Runs 15 to 19 between the two
 releases are in runs/.
 
 ## Main since release 1.1
 
-Main has moved on from release 1.1 and is not signed off. To build release 1.1, check out
+Main has moved on from release 1.1 in its RTL and its flow. To build release 1.1, check out
 commit 2e5a235 and run `make signoff THREADS=8`.
 
-- Each SRAM wrapper now gates its macro's clock with the macro's chip enable (an RTL change after
+- Each SRAM wrapper gates its macro's clock with the macro's chip enable (an RTL change after
   freeze, for power). The views charge 1.345 pJ at the clock pin on every edge, which was 24.7 mW
   of release 1.1's 90.0 mW. The change was reviewed on its own (doc/design_review.rst, G1 to G7)
   and tests/sram_clock checks every macro access against an ungated model. The clock-tree stage
   sizes the SRAM gates up to ICGx8DC.
-- Run 22, the candidate for release 1.2 (runs/22-release-candidate.rst), ran `make signoff
-  THREADS=8 LANE_REGIONS=1 SRAM_CLOCK_DIRECT=1 WIRE_RC_SCALE="1.08 1.25" SIGNOFF_ARGS=--record`
-  from an empty build folder on commit 88aff20. Setup at SS is +5.2 ps and hold at FF +5.1 ps,
-  power 66.9 mW at TT on the sustained workload (SRAM views 1.18 mW, an estimate), core_clk
-  skew 66.9 ps, and both lanes lie in one piece each. It ended SIGNOFF FAIL on 7 pins over the
-  320 ps slew limit at SS (worst 345.5 ps), and on the pending rows of slack and clocks, under
-  which it has nothing failing. The own check of the lanes' stage spread failed on lane 0
-  (130.0 ps against 100 ps). Release 1.2 is not made from it.
-- Flow options, off by default until a full run signs off with them: `LANE_REGIONS=1` holds each
+- The configuration block's handshake keeps the refusal through a core reset, raises no request
+  while it sees the core in reset, and the core looks for a cut request from the third cycle
+  after its release (commit c6c5db3; doc/design_review.rst, H1 and H2). The minimum core reset
+  length gained a term for other clock ratios and stays 9 core cycles at the functional clocks
+  (doc/interface.rst, Minimum lengths). tests/config covers both faults, and its late-window
+  cases use synchronizers that resolve late within 50 ps of an edge.
+- The flow options with which run 23 signed off are the defaults: `LANE_REGIONS=1` holds each
   lane in one piece during global placement, `WIRE_RC_SCALE="1.08 1.25"` scales the signal wire
-  estimate before routing to the extracted one (run 22's global route started 32.5 ps better
-  than the tree's estimate, where run 21's was 369 ps worse), `SRAM_CLOCK_DIRECT=1` drives the
-  SRAM clock gates from the tree without a buffer of their own, and `CLOCK_GATE_TRIM=1` takes the
-  root buffer out below late clock gates over two leaf buffers (runs/21-flow-trials.rst,
-  runs/22-flow-trials.rst). The default flow is run 21's, whose ECO stage did not finish; its
-  misses stand in signoff/pending.
-- The figures of release 1.1 by power group and unit and its cells by kind are in
-  runs/20-power-baseline.rst, and run 22's beside them in runs/22-release-candidate.rst, from
-  scripts/power_breakdown.py and scripts/cell_count.tcl.
+  estimate before routing to the extracted one, `SRAM_CLOCK_DIRECT=1` drives the SRAM clock gates
+  from the tree without a buffer of their own, and `SLEW_RC_SCALE="1.4 1.3 4"` judges the
+  global route's slew repair on wires scaled as extracted (runs/21-flow-trials.rst to
+  runs/23-flow-trials.rst). `CLOCK_GATE_TRIM=1` stays off.
+- Run 23 (runs/23-release.rst) signed off the SRAM clock gates with these defaults (SIGNOFF PASS,
+  setup +2.2 ps at SS, hold +5.1 ps at FF, 66.96 mW), before the handshake mend. Its build
+  folder was lost with its machine before its figures were committed.
+- Run 24 (runs/24-handshake-mend.rst) laid out main's RTL and flow with `make signoff THREADS=8
+  SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder, on commit c6c5db3 (the
+  later commits change documents and tests only). The whole sign-off run ended SIGNOFF FAIL on
+  slack alone: setup at SS -49.2 ps on 65 endpoints (lane 1's operand registers and linear layer
+  elements, from `u_linear_layer.partial_held[1]`) and hold at FF -6.2 ps on one scan input.
+  Every other check passed, the locked testbench, crossings, gate-level simulation, mutants,
+  coverage, equivalence, DRC, LVS and IR among them. Power is 65.99 mW at TT, the worst slew at
+  SS 292.8 ps, core_clk skew 66.4 ps, and the design has 94,507 cells and 12,745 um2 of cells.
+  The own check of the lanes' stage spread failed on lane 0 (168.4 ps against 100 ps). Both
+  misses of slack stand in signoff/pending. Main is therefore not signed off: its setup miss
+  comes from three delay buffers that the tree builder put in front of the clock gate clone of
+  `partial_held[1]`, and a probe that gave them zero delay read -17.0 ps.
 
 ## Targets and results
 
@@ -137,8 +152,10 @@ The floorplan stage takes the outline as given. Synthesis now keeps the flip-flo
 RTL names (79,697 cells, 9,852 um2 of cells), which does not change the RTL.
 The core is inset by 1.08 um on every side. signoff/smu.toml holds these figures as goals, so a
 layout with another outline fails sign-off. From here on an RTL change needs a reason from a
-report, a review or a failing test. The SRAM clock gates are the one change since, with its reason
-from the power figures of release 1.1 and a review of its own.
+report, a review or a failing test. Two changes have come since: the SRAM clock gates, with their
+reason from the power figures of release 1.1 and a review of their own, and the mend of the
+configuration handshake under a core reset, with the failing cases of doc/design_review.rst, H1
+and H2.
 
 ## Status
 
@@ -158,7 +175,7 @@ Open:
   equalled sign-off's in runs 18 to 20; on another route (any change before the ECO stage) the
   same passes can end on either side of zero.
 - core_clk skew on the final layout is 85.5 ps against the 50 ps aimed at (run 20; 76.3 ps in
-  run 14, 87.1 ps in runs 18 and 19, 66.9 ps in run 22); the gated subtrees carry it (39.8 ps over
+  run 14, 87.1 ps in runs 18 and 19, 66.9 ps in run 22, 66.4 ps in run 24); the gated subtrees carry it (39.8 ps over
   the ungated registers alone in run 20). The clocks check's port-register skew and clock slew
   pass.
 - The ECO stage's rerouting branch (ECO_REROUTE=1) routes the whole die again after its
@@ -174,15 +191,15 @@ Open:
   setup paths of run 20's final layout. `WIRE_RC_SCALE="1.08 1.25"` brings it to 1.00 (data delay
   0.978 at the median). With it, run 22 lost 13.8 ps from the global route's first pass to the
   extracted route, against 22.5 ps in run 20 (runs/22-release-candidate.rst).
-- Main is not signed off (section Main since release 1.1). Run 22, with the flow options on,
-  missed on 7 slew pins at SS (worst 345.5 ps) and on lane 0's stage spread (130.0 ps against
-  100 ps, its stage 10 having 136.1 ps of slack). The default flow's last full run (run 21) did
-  not finish its ECO stage.
-- Against release 1.2's targets, run 22 has power 66.9 mW (met, 72.0 mW), core_clk skew
-  66.9 ps (50 ps), setup at SS +5.2 ps (+10 ps), hold at FF +5.1 ps (+5 ps, met), worst slew at SS
-  345.5 ps (300 ps), 94,968 cells and 12,793 um2 (93,803 and 12,635 um2 in release 1.1; the
-  repair buffers grew by 1,649 with the scaled estimate, the hold buffers fell from 5,223 to
-  4,577), and both lanes in one piece with spreads of 130.0 and 41.6 ps (100 ps). Two attempts on
+- Main is not signed off (section Main since release 1.1). Run 24, the layout of the handshake
+  mend, misses setup at SS by 49.2 ps and hold at FF by 6.2 ps on one endpoint, and lane 0's
+  stage spread is 168.4 ps against 100 ps. A routed clock ECO that takes the three delay
+  buffers out in front of `partial_held[1]`'s gate clone, then the Vt swaps again, is the next
+  step (runs/24-handshake-mend.rst). Run 23, with the same flow before the mend, signed off.
+- Against the targets set for release 1.2, run 24 has power 65.99 mW (met, 72.0 mW), core_clk
+  skew 66.4 ps (50 ps), setup at SS -49.2 ps (+10 ps), hold at FF -6.2 ps (+5 ps), worst slew
+  at SS 292.8 ps (met, 300 ps), 94,507 cells and 12,745 um2 (93,803 and 12,635 um2 in release
+  1.1), and both lanes in one piece with spreads of 168.4 and 56.9 ps (100 ps). Two attempts on
   skew are recorded: clock gate moves (runs/21-flow-trials.rst) and trimmed gate roots, which
   left the register spread unchanged after the tree (runs/22-flow-trials.rst).
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
