@@ -64,7 +64,8 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   folder was lost with its machine before its figures were committed.
 - Run 24 (runs/24-handshake-mend.rst) laid out main's RTL and flow with `make signoff THREADS=8
   SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder, on commit c6c5db3 (the
-  later commits change documents and tests only). The whole sign-off run ended SIGNOFF FAIL on
+  later commits change documents, tests, the pending list and a case name of the schedule
+  model, none of which the flow reads). The whole sign-off run ended SIGNOFF FAIL on
   slack alone: setup at SS -49.2 ps on 65 endpoints (lane 1's operand registers and linear layer
   elements, from `u_linear_layer.partial_held[1]`) and hold at FF -6.2 ps on one scan input.
   Every other check passed, the locked testbench, crossings, gate-level simulation, mutants,
