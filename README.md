@@ -257,8 +257,9 @@ its two checks run in turn. Beside them the bench, the mutant proof and the unit
 sequences of their own at a lower priority, so that the flow keeps its cores. Each step writes its
 log to build/steps/STEP.log, which is printed when the step ends with a line that says whether it
 passed. The last line counts the steps that passed and failed. `THREADS` (8 in CI) sets the flow's
-threads and the bench's jobs. With the steps side by side, CI took 24 minutes on 7 cores of a
-shared machine, against 38 minutes one step after another on the same cores.
+threads and the bench's jobs. On a clean clone of commit f7fda99 with THREADS=8, CI took 36
+minutes, most of it in the placement step, which runs with the lane regions and the scaled wire
+estimate now that they are the flow's defaults (19 minutes before that change).
 
 `make signoff` rebuilds every result from a clean checkout through GDS and the hand-off views,
 runs the whole `signoff run signoff/smu.toml`, then the project's own checks, the two hand-off
