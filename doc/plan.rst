@@ -486,7 +486,12 @@ placed design, with the clock wires estimated on M5, in these steps:
 The repair stage after the tree (``flow/4_2_repair.tcl``) reorders each scan chain so that flops
 on one clock leaf follow each other, gives each tie load a tie cell of its own, repairs setup
 with a 10 ps margin, and repairs hold with a 15 ps margin at SS and FF, with ``scan_en`` free so
-that the shift paths are repaired too.
+that the shift paths are repaired too. Between the two repairs (``DELAY_BUFFER_PICK=1``, the
+default since run 26) the tree builder's delay buffers on the clock paths of the start flops of
+paths still under 0 are judged one at a time with their delay set to 0, and each comes out where
+setup gains and the worst hold slack stays at the hold margin or no worse
+(``flow/clock_patch.tcl``, shared with the ECO stage's clock patch). In run 24 three such buffers
+(76 ps at SS) clocked the gate clone that launched every failing path on the final layout.
 
 With the SRAM clock gates, each macro's clock arrives one gate later than in release 1.1. That
 takes time from the read paths out of the macros and makes the 50 ps hold at the macro inputs
@@ -744,8 +749,11 @@ The stage then makes its own swaps:
 A swap stays only if it improves what it is for and leaves the other check at or above its
 margin (10 ps for setup, 5 ps for hold), or no worse than before. The setup and the hold rounds
 repeat as passes, at most three of each, while a pass makes a swap and the worst slack of that
-kind is under its margin. Two further branches exist and are off by default: a buffer halfway
-along each net whose far pins are over the slew limit (``ECO_PATCH=1``), and a full repair with
+kind is under its margin. Three further branches exist and are off by default: a clock patch
+that takes the tree builder's delay buffers off the clock paths of failing paths' start flops,
+each judged at zero delay before it comes out, and puts a buffer in front of hold misses from
+input ports (``CLOCK_PATCH=1``), whose route kept one short in trial run 25; a buffer halfway
+along each net whose far pins are over the slew limit (``ECO_PATCH=1``); and a full repair with
 a new detailed route of the whole die (``ECO_REROUTE=1``), which ended setup at -32.6 ps in
 run 17. The final stage (``flow/6_final.tcl``) places fillers of each Vt, writes the database,
 DEF and netlists, and extracts once, since the kit has one set of extraction rules.

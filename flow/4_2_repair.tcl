@@ -190,6 +190,23 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 report_slack
 puts "repair: setup repaired at [expr {[clock seconds] - $stage_start}] s"
 
+# With DELAY_BUFFER_PICK=1, the tree builder's delay buffers ahead of the flops that launch the
+# paths still under 0 come out where setup gains and hold is no worse (flow/clock_patch.tcl),
+# before hold repair and routing. On run 24's route three of them (76 ps at SS) clocked the gate
+# clone of u_linear_layer.partial_held[1], which launched every failing path, and taking them out
+# on the routed database (trial run 25) could not be routed clean.
+if {[info exists ::env(DELAY_BUFFER_PICK)] && $::env(DELAY_BUFFER_PICK)} {
+  source flow/clock_patch.tcl
+  set removed {}
+  foreach inst [pick_delay_buffers $hold_margin] {
+    lappend removed [$inst getName]
+    bypass_buffer $inst
+  }
+  estimate_parasitics -placement
+  puts "repair: [llength $removed] delay buffers taken out of the clock tree: [join $removed {, }]"
+  report_slack
+}
+
 # Repair hold at both corners. Scan shift paths are timed only with scan_en free, so the
 # case analysis on it is lifted here and both the data and the scan inputs get hold repair.
 unset_case_analysis [get_ports scan_en]

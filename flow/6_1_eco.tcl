@@ -3,6 +3,7 @@ source flow/common.tcl
 load_stage
 set ::clock_tree_built 1
 load_timing {ss ff}
+source flow/clock_patch.tcl
 set block [ord::get_db_block]
 set eco_route_threads 6
 
@@ -103,6 +104,14 @@ if {$violations > 1000} {
   exit
 }
 
+# Signal nets with more than one pin and no wires
+proc nets_without_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr count }
+  }
+  return $count
+}
 # Threshold-voltage swaps, picked in their own session and made here
 proc make_vt_swaps {list_path} {
   set block [ord::get_db_block]
@@ -117,10 +126,7 @@ proc make_vt_swaps {list_path} {
     incr swapped
   }
   close $list_file
-  set open_nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open_nets }
-  }
+  set open_nets [nets_without_wires]
   if {$open_nets > 0} { error "eco: $open_nets nets lost their wires" }
   puts "eco: $swapped cells swapped to a faster Vt, every routed net keeps its wires"
   report_slack
@@ -170,12 +176,6 @@ proc try_swap {inst master reason condition} {
   }
   puts $::eco_swaps "[$inst getName] [$was getName] [$master getName] $reason"
   return 1
-}
-
-# The cell of a path's start or end pin, or "" for a port
-proc path_cell {pin} {
-  set cell [get_cells -quiet -of_objects $pin]
-  expr {$cell eq "" ? "" : [sta::sta_to_db_inst $cell]}
 }
 
 # Setup that the flops leave: the clock buffers between a failing path's start flop and its clock
@@ -404,31 +404,162 @@ foreach name [slew_violators] {
   $inst swapMaster $was
 }
 puts "eco: [llength $patch_pins] pins over the slew limit with the driver at its fastest Vt"
+proc take_wires_off {net reason} {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts "eco: wires of [$net getName] taken off, $reason"
+}
+# Route the nets that lost their wires. A pin that the router then finds without access point
+# (DRT-1231, on nets that were not touched) has its net's wires taken off too, and so do both
+# nets of each violation that the router leaves, and the route runs again, up to four times. In
+# trial run 25 the clock patch's short came back at the same place after each new route of both
+# nets, which keep their global routes.
 proc route_patch {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set report_path $::build/reports/6_1_eco_patch_drc.rpt
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    file delete $report_path
     set_thread_count $::eco_route_threads
     utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $::build/reports/6_1_eco_patch_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_path -drc_report_iter_step 5 -verbose 1} message]
     set text [utl::redirectStringEnd]
     set_thread_count $::env(THREADS)
     puts $text
-    if {!$failed} { return }
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} { error "eco: detailed route of the patch failed: $message" }
-    foreach {- name} $pins {
-      set slash [string last / $name]
-      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} { error "eco: no instance for $name" }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      puts "eco: route attempt $attempt stopped at $name, wires of [$net getName] taken off"
+    if {$failed} {
+      set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+      if {![llength $pins]} { error "eco: detailed route of the patch failed: $message" }
+      foreach {- name} $pins {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for $name" }
+        take_wires_off [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet] \
+          "route attempt $attempt stopped at $name"
+      }
+      continue
+    }
+    if {![file exists $report_path]} { return }
+    set report [open $report_path]
+    set text [read $report]
+    close $report
+    set violations [regexp -all -line {^violation type} $text]
+    if {$violations == 0} { return }
+    set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+    if {![llength $names]} { error "eco: $violations routing violations left on no net" }
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} { error "eco: no net [string range $name 4 end] in the routing report" }
+      take_wires_off $net "route attempt $attempt left $violations violations on it"
     }
   }
-  error "eco: detailed route of the patch stopped on pins without access point three times"
+  error "eco: detailed route of the patch did not end clean in four attempts"
 }
+# Finish a patch: place the new buffers with every other cell held, route the changed nets, fail
+# on any routing violation, antenna report or net left without wires, and save the stage.
+proc finish_patch {new_buffers changed_nets label} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_buffers $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+  route_patch $changed_nets
+  check_antennas -report_file $::build/reports/6_1_eco_patch_antennas.txt
+  set violations 0
+  if {[file exists $::build/reports/6_1_eco_patch_drc.rpt]} {
+    set report [open $::build/reports/6_1_eco_patch_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  if {$violations > 0} { error "eco: $violations routing violations left by the $label" }
+  set unrouted [nets_without_wires]
+  if {$unrouted > 0} { error "eco: $unrouted nets without wires after the $label" }
+  puts "eco: $label routed with no violation, [llength $changed_nets] nets routed again, every net routed"
+  save_stage
+}
+# Clock patch (CLOCK_PATCH=1, off by default): the tree builder's delay buffers ahead of the flops
+# that launch failing setup paths come out, and hold misses on paths from an input port get a
+# buffer ahead of the flop. On run 24's route the tree builder had put three delay buffers
+# (76 ps at SS) ahead of the gate clone of u_linear_layer.partial_held[1] alone, which launched
+# every path then under 0. Each delay buffer on the clock path of a failing path's start flop is
+# judged with its delay set to 0 at both corners, one at a time, in up to four rounds; it comes
+# out if the worst setup slack rises by more than 0.5 ps, or stays and the total negative slack
+# rises by more than 1 ps, with the total negative slack no worse and the worst hold slack at or
+# above the hold margin, or no worse than before. Its loads then join the net that drives it. A
+# path from an input port has only the port's buffer to slow down, so the swaps below cannot
+# mend its hold; each such endpoint under the hold margin gets an RVT buffer at its pin, up to
+# three, until its slack without the new wires reaches the margin. Only the new buffers are
+# placed and only the changed nets are routed again, and the database is written and extracted
+# before the swaps are picked. On run 24's route (trial run 25) it took out delaybuf_80 to 82 and
+# delaybuf_35, which took setup at SS before the swaps from -77.7 to -37.2 ps with hold
+# unchanged, and found no port path under the hold margin before the swaps. The patch's route then
+# kept one short on M6, between the rerouted leaf net clknet_leaf_164_core_clk and net23512, at the
+# same place through three routes of 60 iterations, with the wires of both nets taken off before
+# each, so the patch is off by default.
+proc port_hold_misses {} {
+  # Endpoints under the hold margin on paths from an input port, at any loaded corner
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $::eco_hold_margin] {
+    if {[path_cell [get_property $path startpoint]] ne ""} continue
+    dict set endpoints [get_full_name [get_property $path endpoint]] 1
+  }
+  dict keys $endpoints
+}
+proc endpoint_hold {name} {
+  set pin [sta::find_pin $name]
+  tcl::mathfunc::min {*}[lmap corner $::corners {
+    set path [find_timing_paths -path_delay min -corner $corner -to $pin]
+    expr {$path eq "" ? 1e30 : [get_property $path slack]}
+  }]
+}
+if {[info exists ::env(CLOCK_PATCH)] && $::env(CLOCK_PATCH)} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  set changed_names {}
+  set removed {}
+  foreach inst [pick_delay_buffers $eco_hold_margin] {
+    lappend removed [$inst getName]
+    lappend changed_names [bypass_buffer $inst]
+  }
+  puts "eco: [llength $removed] delay buffers taken out of the clock tree: [join $removed {, }]"
+  report_slack
+  set new_buffers {}
+  set index 0
+  foreach name [port_hold_misses] {
+    set iterm [db_pin [sta::find_pin $name]]
+    for {set added 0} {$added < 3 && [endpoint_hold $name] < $eco_hold_margin} {incr added} {
+      lassign [$iterm getAvgXY] - x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$iterm getNet] getName] -load_pins [list $name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      set buffer [driver_inst [$iterm getNet]]
+      dict set new_buffers $buffer 1
+      lappend changed_names [[$iterm getNet] getName] [[[$buffer findITerm A] getNet] getName]
+      puts [format "eco: %s: hold buffer %s, slack without its wires %.1f ps" $name [$buffer getName] [endpoint_hold $name]]
+      incr index
+    }
+  }
+  if {[llength $changed_names]} {
+    set changed_nets {}
+    foreach name [lsort -unique $changed_names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} { lappend changed_nets $net }
+    }
+    finish_patch $new_buffers $changed_nets "clock patch"
+    set ::env(INPUT_DB) $build/$::env(STAGE).odb
+    set swap_list [pick_vt_swaps 6_1_eco_clock 6_1_vt_swaps_clock]
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
+}
+
 if {[llength $patch_pins] && [info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH)} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
@@ -467,34 +598,8 @@ if {[llength $patch_pins] && [info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH)
     lappend changed_nets $net $new_net
     incr index
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_buffers $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
   if {[dict size $new_buffers] != $index} { error "eco: [dict size $new_buffers] new buffers found for $index nets" }
-  global_route -end_incremental -allow_congestion
-  route_patch $changed_nets
-  check_antennas -report_file $build/reports/6_1_eco_patch_antennas.txt
-  set violations 0
-  if {[file exists $build/reports/6_1_eco_patch_drc.rpt]} {
-    set report [open $build/reports/6_1_eco_patch_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-  }
-  if {$violations > 0} { error "eco: $violations routing violations left by the patch" }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
-  }
-  if {$unrouted > 0} { error "eco: $unrouted nets without wires after the patch" }
-  puts "eco: patch routed with no violation, every net routed"
-  save_stage
+  finish_patch $new_buffers $changed_nets "slew patch"
 
   # Extract the patched route and pick the resizer's swaps on it
   set ::env(INPUT_DB) $build/$::env(STAGE).odb

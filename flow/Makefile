@@ -19,7 +19,13 @@ WIRE_RC_SCALE ?= 1.08 1.25
 SRAM_CLOCK_DIRECT ?= 1
 CLOCK_GATE_TRIM ?= 0
 SLEW_RC_SCALE ?= 1.4 1.3 4
-export LANE_REGIONS WIRE_RC_SCALE SRAM_CLOCK_DIRECT CLOCK_GATE_TRIM SLEW_RC_SCALE
+# The ECO stage's clock patch (flow/6_1_eco.tcl), which takes delay buffers out of the tree on
+# the routed database, stays off: its route did not end clean in trial run 25.
+CLOCK_PATCH ?= 0
+# The repair stage takes out the tree builder's delay buffers ahead of failing paths' start flops
+# (flow/4_2_repair.tcl), before routing.
+DELAY_BUFFER_PICK ?= 1
+export LANE_REGIONS WIRE_RC_SCALE SRAM_CLOCK_DIRECT CLOCK_GATE_TRIM SLEW_RC_SCALE CLOCK_PATCH DELAY_BUFFER_PICK
 FLOW_OPTIONS := LANE_REGIONS=$(LANE_REGIONS) WIRE_RC_SCALE=$(WIRE_RC_SCALE) SRAM_CLOCK_DIRECT=$(SRAM_CLOCK_DIRECT) \
   CLOCK_GATE_TRIM=$(CLOCK_GATE_TRIM) SLEW_RC_SCALE=$(SLEW_RC_SCALE)
 
@@ -56,12 +62,13 @@ route: $(FLOW_BUILD)/5_2_route.odb
 final: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/clock_final.txt \
   $(FLOW_BUILD)/reports/6_final_layout.png
 
-# A stamp holds the checksums of a step's sources and the flow options, and is rewritten only
-# when they change, so a step runs again when their content changes, not their dates.
+# A stamp holds the checksums of a step's sources, named relative to the checkout, the flow
+# options and the step's own options (the third argument). It is rewritten only when they change,
+# so a step runs again when their content changes, not their dates or the checkout's place.
 define stamp
 $(STAMPS)/$(1).sum: FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha1sum $(2); echo "options: $(FLOW_OPTIONS)"; } > $$@.new
+	@{ sha1sum $(2) | sed 's|  $(PROJECT_ROOT)/|  |'; echo "options: $(FLOW_OPTIONS)"; $(if $(3),echo "step options: $(3)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) sources changed"; fi
 endef
 
@@ -77,9 +84,10 @@ $(NETLIST): $(STAMPS)/1_synth.sum
 $(FLOW_BUILD)/1_synth.v: $(NETLIST)
 	cp $(ORFS_WORK)/results/asap7/smu/base/1_2_yosys.v $@
 
-# Each stage reads the database of the one before it and writes its own.
+# Each stage reads the database of the one before it and writes its own. The third argument
+# names further sources, the fourth the stage's own options.
 define stage
-$(call stamp,$(1),$(PROJECT_ROOT)/flow/$(1).tcl $(PROJECT_ROOT)/flow/common.tcl $(3))
+$(call stamp,$(1),$(PROJECT_ROOT)/flow/$(1).tcl $(PROJECT_ROOT)/flow/common.tcl $(3),$(4))
 $(FLOW_BUILD)/$(1).odb: $(2) $(STAMPS)/$(1).sum
 	mkdir -p $(LOG)
 	cd $(PROJECT_ROOT) && STAGE=$(1) INPUT_DB=$(2) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOG)/$(1).log | grep --line-buffered -E "$(PROGRESS)"
@@ -96,10 +104,10 @@ $(eval $(call stage,3_2_clone,$(FLOW_BUILD)/3_1_global.odb,$(SDC) $(PROJECT_ROOT
 $(eval $(call stage,3_3_stitch,$(FLOW_BUILD)/3_2_clone.odb,$(SDC)))
 $(eval $(call stage,3_4_place,$(FLOW_BUILD)/3_3_stitch.odb,$(SDC)))
 $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_place.odb,$(SDC) $(PROJECT_ROOT)/flow/clone.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl))
-$(eval $(call stage,4_2_repair,$(FLOW_BUILD)/4_1_cts.odb,$(SDC)))
+$(eval $(call stage,4_2_repair,$(FLOW_BUILD)/4_1_cts.odb,$(SDC) $(PROJECT_ROOT)/flow/clock_patch.tcl,DELAY_BUFFER_PICK=$(DELAY_BUFFER_PICK)))
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_repair.odb,$(SDC)))
 $(eval $(call stage,5_2_route,$(FLOW_BUILD)/5_1_global_route.odb,$(SDC)))
-$(eval $(call stage,6_1_eco,$(FLOW_BUILD)/5_2_route.odb,$(SDC)))
+$(eval $(call stage,6_1_eco,$(FLOW_BUILD)/5_2_route.odb,$(SDC) $(PROJECT_ROOT)/flow/clock_patch.tcl,CLOCK_PATCH=$(CLOCK_PATCH)))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/6_1_eco.odb,$(SDC)))
 
 # Stream the GDS with KLayout. The technology file lists the LEFs relative to the DEF's

@@ -130,6 +130,9 @@ the configuration handshake with the flow options as defaults. Its placement and
 the scaled wire estimate, its global-route row is the end of that stage, its rows from detailed
 routing on give the hold figure at FF, and its final row is the sign-off run's (SIGNOFF FAIL on
 setup and one hold endpoint).
+Run 25 is a trial of the ECO stage's clock patch (``CLOCK_PATCH=1``) on run 24's routed
+database, in a copy of run 24's build folder. Its stage did not end, since the patch's route kept
+one short, so it has no row (runs/25-clock-patch.rst).
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

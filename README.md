@@ -58,7 +58,11 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   estimate before routing to the extracted one, `SRAM_CLOCK_DIRECT=1` drives the SRAM clock gates
   from the tree without a buffer of their own, and `SLEW_RC_SCALE="1.4 1.3 4"` judges the
   global route's slew repair on wires scaled as extracted (runs/21-flow-trials.rst to
-  runs/23-flow-trials.rst). `CLOCK_GATE_TRIM=1` stays off.
+  runs/23-flow-trials.rst). `CLOCK_GATE_TRIM=1` and the ECO stage's `CLOCK_PATCH=1` stay off.
+- `DELAY_BUFFER_PICK=1` (on by default since run 26) makes the repair stage take the tree
+  builder's delay buffers out ahead of the flops that launch failing setup paths, where setup
+  gains and hold is no worse, before hold repair and routing (flow/clock_patch.tcl). It moves
+  run 25's clock patch from the routed database to before routing.
 - Run 23 (runs/23-release.rst) signed off the SRAM clock gates with these defaults (SIGNOFF PASS,
   setup +2.2 ps at SS, hold +5.1 ps at FF, 66.96 mW), before the handshake mend. Its build
   folder was lost with its machine before its figures were committed.
@@ -75,6 +79,12 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   misses of slack stand in signoff/pending. Main is therefore not signed off: its setup miss
   comes from three delay buffers that the tree builder put in front of the clock gate clone of
   `partial_held[1]`, and a probe that gave them zero delay read -17.0 ps.
+- Run 25 (runs/25-clock-patch.rst) tried a clock patch in the ECO stage on run 24's routed
+  database (`CLOCK_PATCH=1`): it takes those three delay buffers and a fourth out of the tree,
+  which took setup at SS before the swaps from -77.7 to -37.2 ps with hold unchanged. The
+  patch's route kept one short on M6 between the rerouted clock leaf net and a signal net, at the
+  same place in three routes, so the stage did not end, no sign-off run was made, and the patch
+  is off by default. With it off the ECO stage is run 24's.
 
 ## Targets and results
 
@@ -194,9 +204,12 @@ Open:
   extracted route, against 22.5 ps in run 20 (runs/22-release-candidate.rst).
 - Main is not signed off (section Main since release 1.1). Run 24, the layout of the handshake
   mend, misses setup at SS by 49.2 ps and hold at FF by 6.2 ps on one endpoint, and lane 0's
-  stage spread is 168.4 ps against 100 ps. A routed clock ECO that takes the three delay
-  buffers out in front of `partial_held[1]`'s gate clone, then the Vt swaps again, is the next
-  step (runs/24-handshake-mend.rst). Run 23, with the same flow before the mend, signed off.
+  stage spread is 168.4 ps against 100 ps. The routed clock patch that takes the delay buffers
+  out in front of `partial_held[1]`'s gate clone did not route clean in run 25; routing its two
+  shorted nets again globally, then the Vt swaps, is the next step (runs/24-handshake-mend.rst,
+  runs/25-clock-patch.rst). Lane 0's spread is there at placement already (230.7 ps), from a
+  stage 10 that is fast after synthesis, and a probe of a routed lane power recovery did not
+  change it. Run 23, with the same flow before the mend, signed off.
 - Against the targets set for release 1.2, run 24 has power 65.99 mW (met, 72.0 mW), core_clk
   skew 66.4 ps (50 ps), setup at SS -49.2 ps (+10 ps), hold at FF -6.2 ps (+5 ps), worst slew
   at SS 292.8 ps (met, 300 ps), 94,507 cells and 12,745 um2 (93,803 and 12,635 um2 in release
@@ -271,7 +284,9 @@ own checks and reports. `make signoff
 SIGNOFF_ARGS=--record` writes the sign-off figures to runs/signoff.csv; `make release` then
 applies the release bars to the same files in a run of its own, since signoff refuses the two
 flags together. `make own-checks DB=build/flow/3_4_place.odb` runs the own checks on an earlier
-database.
+database. A flow stage runs again when the content of its sources or the flow options change;
+its stamp names the files relative to the checkout, so a build folder also serves a checkout at
+another path.
 
 The design is flat, so timing across a hierarchy of hardened blocks does not apply. Timing through
 the SRAM macros rests on their typical-only Liberty views with a 10% derate, so those figures are
