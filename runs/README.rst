@@ -82,6 +82,11 @@ Rows without a record decided nothing new.
    24d  handshake mend         detail route  -77.7     -4,977      -11.2     n/a       0      n/a         24-handshake-mend.rst
    24e  handshake mend         eco (Vt)      -49.2     -996        5.0       n/a       0      n/a         24-handshake-mend.rst
    24f  handshake mend         final         -49.2     -996        -6.2      n/a       0      12,745 um2  24-handshake-mend.rst
+   26b  delay-buffer pick      cts+repair    -82.6     -3,949      25.3      n/a       n/a    n/a         26-delay-buffer-pick.rst
+   26c  delay-buffer pick      global route  -28.0     -617        n/a       0         n/a    n/a         26-delay-buffer-pick.rst
+   26d  delay-buffer pick      detail route  -33.1     -573        -9.8      n/a       0      n/a         26-delay-buffer-pick.rst
+   26e  delay-buffer pick      eco (Vt)      0.4       0           3.7       n/a       0      n/a         26-delay-buffer-pick.rst
+   26f  delay-buffer pick      final         0.4       0           -2.0      n/a       0      12,740 um2  26-delay-buffer-pick.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -133,6 +138,9 @@ setup and one hold endpoint).
 Run 25 is a trial of the ECO stage's clock patch (``CLOCK_PATCH=1``) on run 24's routed
 database, in a copy of run 24's build folder. Its stage did not end, since the patch's route kept
 one short, so it has no row (runs/25-clock-patch.rst).
+Run 26 is ``make signoff THREADS=8`` on commit 504accf in a copy of run 24's build folder, so
+it ran again from the repair stage, with the delay-buffer pick on. Its rows are read as run 24's;
+its final row is the sign-off run's (SIGNOFF OPEN: slack, one hold endpoint at FF).
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

@@ -85,6 +85,11 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   patch's route kept one short on M6 between the rerouted clock leaf net and a signal net, at the
   same place in three routes, so the stage did not end, no sign-off run was made, and the patch
   is off by default. With it off the ECO stage is run 24's.
+- Run 26 (runs/26-delay-buffer-pick.rst) makes the same pick in the repair stage, before routing
+  (`DELAY_BUFFER_PICK=1`, now the default), from run 24's tree on. It took five delay buffers
+  out, and the sign-off run ended SIGNOFF OPEN: setup at SS met (+0.4 ps), and one hold endpoint
+  at FF missed by 2.0 ps (`scan_in[3]` to `partial_held[0]`'s scan input), listed in
+  signoff/pending. Every other check passed.
 
 ## Targets and results
 
@@ -202,18 +207,19 @@ Open:
   setup paths of run 20's final layout. `WIRE_RC_SCALE="1.08 1.25"` brings it to 1.00 (data delay
   0.978 at the median). With it, run 22 lost 13.8 ps from the global route's first pass to the
   extracted route, against 22.5 ps in run 20 (runs/22-release-candidate.rst).
-- Main is not signed off (section Main since release 1.1). Run 24, the layout of the handshake
-  mend, misses setup at SS by 49.2 ps and hold at FF by 6.2 ps on one endpoint, and lane 0's
-  stage spread is 168.4 ps against 100 ps. The routed clock patch that takes the delay buffers
-  out in front of `partial_held[1]`'s gate clone did not route clean in run 25; routing its two
-  shorted nets again globally, then the Vt swaps, is the next step (runs/24-handshake-mend.rst,
-  runs/25-clock-patch.rst). Lane 0's spread is there at placement already (230.7 ps), from a
-  stage 10 that is fast after synthesis, and a probe of a routed lane power recovery did not
-  change it. Run 23, with the same flow before the mend, signed off.
-- Against the targets set for release 1.2, run 24 has power 65.99 mW (met, 72.0 mW), core_clk
-  skew 66.4 ps (50 ps), setup at SS -49.2 ps (+10 ps), hold at FF -6.2 ps (+5 ps), worst slew
-  at SS 292.8 ps (met, 300 ps), 94,507 cells and 12,745 um2 (93,803 and 12,635 um2 in release
-  1.1), and both lanes in one piece with spreads of 168.4 and 56.9 ps (100 ps). Two attempts on
+- Main is not signed off (section Main since release 1.1). Run 26, the layout of the handshake
+  mend with the delay-buffer pick, meets setup at SS (+0.4 ps) and misses hold at FF by 2.0 ps on
+  one endpoint, `scan_in[3]` to `u_linear_layer.partial_held[0]`'s scan input, whose port
+  buffer the ECO stage had already made RVT; its clock rounds judge a swap by the design's worst
+  slack, not the endpoint's, and made none for it (runs/26-delay-buffer-pick.rst). Lane 0's stage
+  spread is 212.8 ps against 100 ps. It is there at placement already (230.7 ps), from stages 9
+  and 10 that are fast in lane 0 alone, and a probe of a routed lane power recovery did not
+  change it (runs/25-clock-patch.rst). Run 23, with the flow before the mend and without the
+  pick, signed off.
+- Against the targets set for release 1.2, run 26 has power 65.94 mW (met, 72.0 mW), core_clk
+  skew 71.9 ps (50 ps), setup at SS +0.4 ps (+10 ps), hold at FF -2.0 ps (+5 ps), worst slew
+  at SS 280 ps (met, 300 ps), 94,460 cells and 12,740 um2 (93,803 and 12,635 um2 in release
+  1.1), and both lanes in one piece with spreads of 212.8 and 53.2 ps (100 ps). Two attempts on
   skew are recorded: clock gate moves (runs/21-flow-trials.rst) and trimmed gate roots, which
   left the register spread unchanged after the tree (runs/22-flow-trials.rst).
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
