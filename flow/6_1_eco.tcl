@@ -4,6 +4,7 @@ load_stage
 set ::clock_tree_built 1
 load_timing {ss ff}
 source flow/clock_patch.tcl
+source flow/patch.tcl
 set block [ord::get_db_block]
 set eco_route_threads 6
 
@@ -104,14 +105,6 @@ if {$violations > 1000} {
   exit
 }
 
-# Signal nets with more than one pin and no wires
-proc nets_without_wires {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr count }
-  }
-  return $count
-}
 # Threshold-voltage swaps, picked in their own session and made here
 proc make_vt_swaps {list_path} {
   set block [ord::get_db_block]
@@ -390,9 +383,6 @@ close $report
 # stopped on such a pin (DRT-1231, on a scan-enable net), and the second went from 75 violations
 # to 17 in four iterations and kept 17 up to its last (the 60th), all shorts and end-of-line
 # keep-outs between the two patched nets and wires that it kept.
-proc db_pin {pin} {
-  [sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]
-}
 set patch_pins {}
 foreach name [slew_violators] {
   set driver [get_pins -quiet -of_objects [get_nets -of_objects [sta::find_pin $name]] -filter "direction==output"]
@@ -404,86 +394,6 @@ foreach name [slew_violators] {
   $inst swapMaster $was
 }
 puts "eco: [llength $patch_pins] pins over the slew limit with the driver at its fastest Vt"
-proc take_wires_off {net reason} {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  puts "eco: wires of [$net getName] taken off, $reason"
-}
-# Route the nets that lost their wires. A pin that the router then finds without access point
-# (DRT-1231, on nets that were not touched) has its net's wires taken off too, and so do both
-# nets of each violation that the router leaves, and the route runs again, up to four times. In
-# trial run 25 the clock patch's short came back at the same place after each new route of both
-# nets, which keep their global routes.
-proc route_patch {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  set report_path $::build/reports/6_1_eco_patch_drc.rpt
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    file delete $report_path
-    set_thread_count $::eco_route_threads
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $report_path -drc_report_iter_step 5 -verbose 1} message]
-    set text [utl::redirectStringEnd]
-    set_thread_count $::env(THREADS)
-    puts $text
-    if {$failed} {
-      set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
-      if {![llength $pins]} { error "eco: detailed route of the patch failed: $message" }
-      foreach {- name} $pins {
-        set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "eco: no instance for $name" }
-        take_wires_off [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet] \
-          "route attempt $attempt stopped at $name"
-      }
-      continue
-    }
-    if {![file exists $report_path]} { return }
-    set report [open $report_path]
-    set text [read $report]
-    close $report
-    set violations [regexp -all -line {^violation type} $text]
-    if {$violations == 0} { return }
-    set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
-    if {![llength $names]} { error "eco: $violations routing violations left on no net" }
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL"} { error "eco: no net [string range $name 4 end] in the routing report" }
-      take_wires_off $net "route attempt $attempt left $violations violations on it"
-    }
-  }
-  error "eco: detailed route of the patch did not end clean in four attempts"
-}
-# Finish a patch: place the new buffers with every other cell held, route the changed nets, fail
-# on any routing violation, antenna report or net left without wires, and save the stage.
-proc finish_patch {new_buffers changed_nets label} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_buffers $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion
-  route_patch $changed_nets
-  check_antennas -report_file $::build/reports/6_1_eco_patch_antennas.txt
-  set violations 0
-  if {[file exists $::build/reports/6_1_eco_patch_drc.rpt]} {
-    set report [open $::build/reports/6_1_eco_patch_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-  }
-  if {$violations > 0} { error "eco: $violations routing violations left by the $label" }
-  set unrouted [nets_without_wires]
-  if {$unrouted > 0} { error "eco: $unrouted nets without wires after the $label" }
-  puts "eco: $label routed with no violation, [llength $changed_nets] nets routed again, every net routed"
-  save_stage
-}
 # Clock patch (CLOCK_PATCH=1, off by default): the tree builder's delay buffers ahead of the flops
 # that launch failing setup paths come out, and hold misses on paths from an input port get a
 # buffer ahead of the flop. On run 24's route the tree builder had put three delay buffers
@@ -492,10 +402,9 @@ proc finish_patch {new_buffers changed_nets label} {
 # judged with its delay set to 0 at both corners, one at a time, in up to four rounds; it comes
 # out if the worst setup slack rises by more than 0.5 ps, or stays and the total negative slack
 # rises by more than 1 ps, with the total negative slack no worse and the worst hold slack at or
-# above the hold margin, or no worse than before. Its loads then join the net that drives it. A
-# path from an input port has only the port's buffer to slow down, so the swaps below cannot
-# mend its hold; each such endpoint under the hold margin gets an RVT buffer at its pin, up to
-# three, until its slack without the new wires reaches the margin. Only the new buffers are
+# above the hold margin, or no worse than before. Its loads then join the net that drives it.
+# Endpoints on paths from an input port under the hold margin get buffers as in the port hold
+# stage (port_hold_buffers in flow/patch.tcl). Only the new buffers are
 # placed and only the changed nets are routed again, and the database is written and extracted
 # before the swaps are picked. On run 24's route (trial run 25) it took out delaybuf_80 to 82 and
 # delaybuf_35, which took setup at SS before the swaps from -77.7 to -37.2 ps with hold
@@ -503,22 +412,6 @@ proc finish_patch {new_buffers changed_nets label} {
 # kept one short on M6, between the rerouted leaf net clknet_leaf_164_core_clk and net23512, at the
 # same place through three routes of 60 iterations, with the wires of both nets taken off before
 # each, so the patch is off by default.
-proc port_hold_misses {} {
-  # Endpoints under the hold margin on paths from an input port, at any loaded corner
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $::eco_hold_margin] {
-    if {[path_cell [get_property $path startpoint]] ne ""} continue
-    dict set endpoints [get_full_name [get_property $path endpoint]] 1
-  }
-  dict keys $endpoints
-}
-proc endpoint_hold {name} {
-  set pin [sta::find_pin $name]
-  tcl::mathfunc::min {*}[lmap corner $::corners {
-    set path [find_timing_paths -path_delay min -corner $corner -to $pin]
-    expr {$path eq "" ? 1e30 : [get_property $path slack]}
-  }]
-}
 if {[info exists ::env(CLOCK_PATCH)] && $::env(CLOCK_PATCH)} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
@@ -530,22 +423,8 @@ if {[info exists ::env(CLOCK_PATCH)] && $::env(CLOCK_PATCH)} {
   }
   puts "eco: [llength $removed] delay buffers taken out of the clock tree: [join $removed {, }]"
   report_slack
-  set new_buffers {}
-  set index 0
-  foreach name [port_hold_misses] {
-    set iterm [db_pin [sta::find_pin $name]]
-    for {set added 0} {$added < 3 && [endpoint_hold $name] < $eco_hold_margin} {incr added} {
-      lassign [$iterm getAvgXY] - x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$iterm getNet] getName] -load_pins [list $name] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-      set buffer [driver_inst [$iterm getNet]]
-      dict set new_buffers $buffer 1
-      lappend changed_names [[$iterm getNet] getName] [[[$buffer findITerm A] getNet] getName]
-      puts [format "eco: %s: hold buffer %s, slack without its wires %.1f ps" $name [$buffer getName] [endpoint_hold $name]]
-      incr index
-    }
-  }
+  lassign [port_hold_buffers $eco_hold_margin] new_buffers port_names
+  lappend changed_names {*}$port_names
   if {[llength $changed_names]} {
     set changed_nets {}
     foreach name [lsort -unique $changed_names] {

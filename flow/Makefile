@@ -25,7 +25,10 @@ CLOCK_PATCH ?= 0
 # The repair stage takes out the tree builder's delay buffers ahead of failing paths' start flops
 # (flow/4_2_repair.tcl), before routing.
 DELAY_BUFFER_PICK ?= 1
-export LANE_REGIONS WIRE_RC_SCALE SRAM_CLOCK_DIRECT CLOCK_GATE_TRIM SLEW_RC_SCALE CLOCK_PATCH DELAY_BUFFER_PICK
+# The port hold stage (flow/6_2_hold.tcl) buffers hold misses on paths from an input port on the
+# routed database.
+PORT_HOLD ?= 1
+export LANE_REGIONS WIRE_RC_SCALE SRAM_CLOCK_DIRECT CLOCK_GATE_TRIM SLEW_RC_SCALE CLOCK_PATCH DELAY_BUFFER_PICK PORT_HOLD
 FLOW_OPTIONS := LANE_REGIONS=$(LANE_REGIONS) WIRE_RC_SCALE=$(WIRE_RC_SCALE) SRAM_CLOCK_DIRECT=$(SRAM_CLOCK_DIRECT) \
   CLOCK_GATE_TRIM=$(CLOCK_GATE_TRIM) SLEW_RC_SCALE=$(SLEW_RC_SCALE)
 
@@ -48,7 +51,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 SDC := $(PROJECT_ROOT)/constraints/func.sdc
 
 # Lines that show a stage's progress
-PROGRESS := ^(stage|floorplan|macro|pins|pdn|scan|clone|place|cts|clock|repair|route|fill|final|views|Error|\[ERROR)
+PROGRESS := ^(stage|floorplan|macro|pins|pdn|scan|clone|place|cts|clock|repair|route|fill|hold|final|views|Error|\[ERROR)
 
 # SDC faults that the tools report only as warnings
 SDC_FAULTS := STA-0(349|354|363|366|471)
@@ -107,8 +110,9 @@ $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_place.odb,$(SDC) $(PROJECT_ROOT)/f
 $(eval $(call stage,4_2_repair,$(FLOW_BUILD)/4_1_cts.odb,$(SDC) $(PROJECT_ROOT)/flow/clock_patch.tcl,DELAY_BUFFER_PICK=$(DELAY_BUFFER_PICK)))
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_repair.odb,$(SDC)))
 $(eval $(call stage,5_2_route,$(FLOW_BUILD)/5_1_global_route.odb,$(SDC)))
-$(eval $(call stage,6_1_eco,$(FLOW_BUILD)/5_2_route.odb,$(SDC) $(PROJECT_ROOT)/flow/clock_patch.tcl,CLOCK_PATCH=$(CLOCK_PATCH)))
-$(eval $(call stage,6_final,$(FLOW_BUILD)/6_1_eco.odb,$(SDC)))
+$(eval $(call stage,6_1_eco,$(FLOW_BUILD)/5_2_route.odb,$(SDC) $(PROJECT_ROOT)/flow/clock_patch.tcl $(PROJECT_ROOT)/flow/patch.tcl,CLOCK_PATCH=$(CLOCK_PATCH)))
+$(eval $(call stage,6_2_hold,$(FLOW_BUILD)/6_1_eco.odb,$(SDC) $(PROJECT_ROOT)/flow/clock_patch.tcl $(PROJECT_ROOT)/flow/patch.tcl,PORT_HOLD=$(PORT_HOLD)))
+$(eval $(call stage,6_final,$(FLOW_BUILD)/6_2_hold.odb,$(SDC)))
 
 # Stream the GDS with KLayout. The technology file lists the LEFs relative to the DEF's
 # folder, or the GDS loses its vias with only a warning.
