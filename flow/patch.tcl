@@ -98,7 +98,8 @@ proc port_hold_misses {margin} {
   # Endpoints under the hold margin on paths from an input port, at any loaded corner
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
-    if {[path_cell [get_property $path startpoint]] ne ""} continue
+    # path_cell (flow/clock_patch.tcl) returns an instance for a port too, so ask the pin
+    if {![[get_property $path startpoint] is_top_level_port]} continue
     dict set endpoints [get_full_name [get_property $path endpoint]] 1
   }
   dict keys $endpoints
