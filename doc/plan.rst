@@ -752,10 +752,24 @@ repeat as passes, at most three of each, while a pass makes a swap and the worst
 kind is under its margin. Three further branches exist and are off by default: a clock patch
 that takes the tree builder's delay buffers off the clock paths of failing paths' start flops,
 each judged at zero delay before it comes out, and puts a buffer in front of hold misses from
-input ports (``CLOCK_PATCH=1``), whose route kept one short in trial run 25; a buffer halfway
+input ports as the port hold stage below does (``CLOCK_PATCH=1``), whose route kept one short
+in trial run 25; a buffer halfway
 along each net whose far pins are over the slew limit (``ECO_PATCH=1``); and a full repair with
 a new detailed route of the whole die (``ECO_REROUTE=1``), which ended setup at -32.6 ps in
-run 17. The final stage (``flow/6_final.tcl``) places fillers of each Vt, writes the database,
+run 17.
+
+The port hold stage (``flow/6_2_hold.tcl``, ``PORT_HOLD=1`` by default) reads the ECO stage's
+database in a new session, with its own extraction made in a child session. The ECO stage's
+timing, read in one session through hundreds of trial swaps that are undone when they fail their
+test, drifts from a fresh reading of the same database: on run 26's route it closed at setup at
+SS -771.3 ps and hold at FF +3.7 ps, where a new session on the saved database and the same
+parasitics read +0.42 and -5.83 ps, as the final stage did. The stage lists the hold endpoints
+under the 5 ps margin at each corner. A path from an input port has only the port's buffer to
+slow down, so each endpoint of such a path under the margin gets an RVT buffer at its pin, up to
+three, until its slack without the new wires reaches the margin; only the new buffers are placed,
+with every other cell held, and only the changed nets are routed again
+(``flow/patch.tcl``). The stage then reads the patched route as extracted and lists the
+endpoints again. The final stage (``flow/6_final.tcl``) places fillers of each Vt, writes the database,
 DEF and netlists, and extracts once, since the kit has one set of extraction rules.
 
 Setup WNS at SS and hold WNS at FF through the stages of release 1.1, in ps (run 20):

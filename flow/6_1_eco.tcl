@@ -423,7 +423,7 @@ if {[info exists ::env(CLOCK_PATCH)] && $::env(CLOCK_PATCH)} {
   }
   puts "eco: [llength $removed] delay buffers taken out of the clock tree: [join $removed {, }]"
   report_slack
-  lassign [port_hold_buffers $eco_hold_margin] new_buffers port_names
+  lassign [port_hold_buffers $eco_hold_margin $eco_hold_margin] new_buffers port_names
   lappend changed_names {*}$port_names
   if {[llength $changed_names]} {
     set changed_nets {}

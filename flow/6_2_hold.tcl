@@ -5,9 +5,13 @@
 # route it closed with setup at SS -771.3 ps and the worst hold at FF +3.7 ps, where a new session
 # on its saved database and parasitics read +0.42 and -5.83 ps, as the final stage did. This stage
 # therefore starts fresh on the ECO's database, with its own extraction. Each endpoint of a path
-# from an input port whose hold slack at either corner is under the margin gets an RVT buffer at
-# its pin, up to three (port_hold_buffers in flow/patch.tcl); only the new buffers are placed and
-# only the changed nets are routed again. PORT_HOLD=0 leaves the database as it is.
+# from an input port that misses hold at either corner gets RVT buffers at its pin until its slack
+# reaches the 5 ps margin, up to three (port_hold_buffers in flow/patch.tcl); only the new buffers
+# are placed and only the changed nets are routed again. Endpoints that meet hold but lie under the
+# margin are listed and left: each patched port net is a long wire routed again, and on run 26's
+# ECO database the patch of scan_in[6] (+3.7 ps at FF) kept ten violations through three routes of
+# 60 iterations, shorts on M4 along the die's bottom edge between its net and three others.
+# PORT_HOLD=0 leaves the database as it is.
 source flow/common.tcl
 load_stage
 set ::clock_tree_built 1
@@ -56,8 +60,8 @@ proc report_hold_endpoints {label} {
 
 read_fresh_extraction 6_2_hold_before $::env(INPUT_DB)
 report_hold_endpoints "before the patch"
-set misses [port_hold_misses $port_hold_margin]
-puts "hold: [llength $misses] endpoints on paths from an input port under the margin: [join $misses {, }]"
+set misses [port_hold_misses 0.0]
+puts "hold: [llength $misses] endpoints on paths from an input port that miss hold: [join $misses {, }]"
 if {!([info exists ::env(PORT_HOLD)] && $::env(PORT_HOLD)) || ![llength $misses]} {
   puts "hold: no patch"
   save_stage
@@ -66,7 +70,7 @@ if {!([info exists ::env(PORT_HOLD)] && $::env(PORT_HOLD)) || ![llength $misses]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-lassign [port_hold_buffers $port_hold_margin] new_buffers names
+lassign [port_hold_buffers 0.0 $port_hold_margin] new_buffers names
 set changed_nets {}
 foreach name $names {
   set net [$block findNet $name]

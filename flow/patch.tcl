@@ -113,14 +113,14 @@ proc endpoint_hold {name} {
 }
 
 # A path from an input port has only the port's buffer to slow down, so Vt swaps cannot mend its
-# hold: each endpoint on such a path under the margin gets an RVT buffer at its pin, up to three,
-# until its slack without the new wires reaches the margin. Needs global_route -start_incremental
-# first. Returns the new buffers (a dict) and the names of the changed nets.
-proc port_hold_buffers {margin} {
+# hold: each endpoint on such a path under the slack given (select) gets an RVT buffer at its pin,
+# up to three, until its slack without the new wires reaches the margin. Needs global_route
+# -start_incremental first. Returns the new buffers (a dict) and the names of the changed nets.
+proc port_hold_buffers {select margin} {
   set new_buffers {}
   set changed_names {}
   set index 0
-  foreach name [port_hold_misses $margin] {
+  foreach name [port_hold_misses $select] {
     set iterm [db_pin [sta::find_pin $name]]
     for {set added 0} {$added < 3 && [endpoint_hold $name] < $margin} {incr added} {
       lassign [$iterm getAvgXY] - x y
