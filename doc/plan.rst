@@ -765,10 +765,13 @@ test, drifts from a fresh reading of the same database: on run 26's route it clo
 SS -771.3 ps and hold at FF +3.7 ps, where a new session on the saved database and the same
 parasitics read +0.42 and -5.83 ps, as the final stage did. The stage lists the hold endpoints
 under the 5 ps margin at each corner. A path from an input port has only the port's buffer to
-slow down, so each endpoint of such a path under the margin gets an RVT buffer at its pin, up to
+slow down, so each endpoint of such a path that misses hold gets RVT buffers at its pin, up to
 three, until its slack without the new wires reaches the margin; only the new buffers are placed,
 with every other cell held, and only the changed nets are routed again
-(``flow/patch.tcl``). The stage then reads the patched route as extracted and lists the
+(``flow/patch.tcl``). Port endpoints that meet hold under the margin are listed and left, since
+each patched port net is a long wire routed again: on run 26's ECO database the patch of
+``scan_in[6]`` (+3.7 ps at FF) kept ten violations, shorts on M4 along the die's bottom edge,
+through three routes of 60 iterations. The stage then reads the patched route as extracted and lists the
 endpoints again. The final stage (``flow/6_final.tcl``) places fillers of each Vt, writes the database,
 DEF and netlists, and extracts once, since the kit has one set of extraction rules.
 

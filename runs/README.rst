@@ -87,6 +87,8 @@ Rows without a record decided nothing new.
    26d  delay-buffer pick      detail route  -33.1     -573        -9.8      n/a       0      n/a         26-delay-buffer-pick.rst
    26e  delay-buffer pick      eco (Vt)      0.4       0           3.7       n/a       0      n/a         26-delay-buffer-pick.rst
    26f  delay-buffer pick      final         0.4       0           -2.0      n/a       0      12,740 um2  26-delay-buffer-pick.rst
+   27a  port hold              port hold     0.4       0           3.7       n/a       0      n/a         27-port-hold.rst
+   27b  port hold              final         0.4       0           5.0       n/a       0      n/a         27-port-hold.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -141,6 +143,10 @@ one short, so it has no row (runs/25-clock-patch.rst).
 Run 26 is ``make signoff THREADS=8`` on commit 504accf in a copy of run 24's build folder, so
 it ran again from the repair stage, with the delay-buffer pick on. Its rows are read as run 24's;
 its final row is the sign-off run's (SIGNOFF OPEN: slack, one hold endpoint at FF).
+Run 27 is ``make signoff THREADS=8`` on commit 28466a2 in a copy of run 26's build folder, so
+it ran again from the ECO stage, which ended as run 26's; its first row is the port hold stage's
+own extraction after the patch, with the hold figure at FF, and its final row is the sign-off
+run's.
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.

@@ -63,6 +63,12 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   builder's delay buffers out ahead of the flops that launch failing setup paths, where setup
   gains and hold is no worse, before hold repair and routing (flow/clock_patch.tcl). It moves
   run 25's clock patch from the routed database to before routing.
+- `PORT_HOLD=1` (on by default since run 27) adds the port hold stage after the ECO stage
+  (flow/6_2_hold.tcl): in a fresh session, with its own extraction, each endpoint of a path from
+  an input port that misses hold gets RVT buffers at its pin, placed with every other cell held
+  and routed as a patch. The ECO stage's own timing drifts through its trial swaps (on run 26's
+  route it ended at hold +3.7 ps at FF where a fresh session read -5.83 ps), so this stage
+  judges the ECO's result afresh.
 - Run 23 (runs/23-release.rst) signed off the SRAM clock gates with these defaults (SIGNOFF PASS,
   setup +2.2 ps at SS, hold +5.1 ps at FF, 66.96 mW), before the handshake mend. Its build
   folder was lost with its machine before its figures were committed.
@@ -90,6 +96,11 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   out, and the sign-off run ended SIGNOFF OPEN: setup at SS met (+0.4 ps), and one hold endpoint
   at FF missed by 2.0 ps (`scan_in[3]` to `partial_held[0]`'s scan input), listed in
   signoff/pending. Every other check passed.
+- Run 27 (runs/27-port-hold.rst) adds the port hold stage to run 26's route: two RVT buffers
+  in front of `partial_held[0]`'s scan input, routed as a patch. Its first sign-off run passed every check but slack, whose one failing
+  item was run 26's pending row with nothing failing under it: setup at SS +0.4 ps and hold at
+  FF +5.0 ps in both modes. The row was removed (commit d85fb11); the second sign-off run's
+  result and the build folder were lost with their machine before they were read.
 
 ## Targets and results
 
@@ -207,19 +218,23 @@ Open:
   setup paths of run 20's final layout. `WIRE_RC_SCALE="1.08 1.25"` brings it to 1.00 (data delay
   0.978 at the median). With it, run 22 lost 13.8 ps from the global route's first pass to the
   extracted route, against 22.5 ps in run 20 (runs/22-release-candidate.rst).
-- Main is not signed off (section Main since release 1.1). Run 26, the layout of the handshake
-  mend with the delay-buffer pick, meets setup at SS (+0.4 ps) and misses hold at FF by 2.0 ps on
-  one endpoint, `scan_in[3]` to `u_linear_layer.partial_held[0]`'s scan input, whose port
-  buffer the ECO stage had already made RVT; its clock rounds judge a swap by the design's worst
-  slack, not the endpoint's, and made none for it (runs/26-delay-buffer-pick.rst). Lane 0's stage
-  spread is 212.8 ps against 100 ps. It is there at placement already (230.7 ps), from stages 9
-  and 10 that are fast in lane 0 alone, and a probe of a routed lane power recovery did not
-  change it (runs/25-clock-patch.rst). Run 23, with the flow before the mend and without the
-  pick, signed off.
-- Against the targets set for release 1.2, run 26 has power 65.94 mW (met, 72.0 mW), core_clk
-  skew 71.9 ps (50 ps), setup at SS +0.4 ps (+10 ps), hold at FF -2.0 ps (+5 ps), worst slew
-  at SS 280 ps (met, 300 ps), 94,460 cells and 12,740 um2 (93,803 and 12,635 um2 in release
-  1.1), and both lanes in one piece with spreads of 212.8 and 53.2 ps (100 ps). Two attempts on
+- Main's layout is run 27 (section Main since release 1.1). Its margins are thin: setup at SS
+  +0.4 ps and hold at FF +5.0 ps (runs/27-port-hold.rst). Lane 0's stage spread is 230.7 ps
+  against 100 ps after placement and the own checks of the spread fail on it, as in runs 24 and
+  26; it comes from stages 9 and 10 that are fast in lane 0 alone, and a probe of a routed lane
+  power recovery did not change it (runs/25-clock-patch.rst).
+- The ECO stage's timing drifts from a fresh reading of its database through its trial swaps
+  (run 26: hold at FF +3.7 ps in its log, -5.83 ps fresh), so its later swap decisions rest on
+  drifted figures; the port hold stage reads the result afresh, but the cause in the timer was
+  not found. `path_cell` (flow/clock_patch.tcl) returns an instance for a top-level port too;
+  the port hold stage does not use it for that, and where the repair stage's pick and the ECO's
+  clock rounds meet a port start was not checked.
+- Against the targets set for release 1.2, run 27's first sign-off run has core_clk skew
+  71.9 ps (50 ps), setup at SS +0.4 ps (+10 ps) and hold at FF +5.0 ps (met, +5 ps); its power,
+  slew and cell figures were lost with its build folder. Run 26, two buffers fewer, has power
+  65.94 mW (met, 72.0 mW), worst slew at SS 280 ps (met, 300 ps), 94,460 cells and 12,740 um2
+  (93,803 and 12,635 um2 in release 1.1), and both lanes in one piece with spreads of 212.8
+  and 53.2 ps (100 ps). Two attempts on
   skew are recorded: clock gate moves (runs/21-flow-trials.rst) and trimmed gate roots, which
   left the register spread unchanged after the tree (runs/22-flow-trials.rst).
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
