@@ -101,6 +101,10 @@ commit 2e5a235 and run `make signoff THREADS=8`.
   item was run 26's pending row with nothing failing under it: setup at SS +0.4 ps and hold at
   FF +5.0 ps in both modes. The row was removed (commit d85fb11); the second sign-off run's
   result and the build folder were lost with their machine before they were read.
+- Run 28 (runs/28-rebuild.rst) lays out commit d85fb11 again from an empty build folder. It
+  equalled runs 24 and 26 at every recorded figure through the ECO stage, and was ended in the
+  port hold stage by the end of a working window, so no sign-off verdict of main's layout has
+  been read since the pending row went.
 
 ## Targets and results
 
@@ -218,8 +222,11 @@ Open:
   setup paths of run 20's final layout. `WIRE_RC_SCALE="1.08 1.25"` brings it to 1.00 (data delay
   0.978 at the median). With it, run 22 lost 13.8 ps from the global route's first pass to the
   extracted route, against 22.5 ps in run 20 (runs/22-release-candidate.rst).
-- Main's layout is run 27 (section Main since release 1.1). Its margins are thin: setup at SS
-  +0.4 ps and hold at FF +5.0 ps (runs/27-port-hold.rst). Lane 0's stage spread is 230.7 ps
+- Main's layout is run 27 (section Main since release 1.1), and the sign-off run made after
+  the pending row went was never read (runs/27-port-hold.rst, runs/28-rebuild.rst). Its margins
+  are thin: setup at SS +0.4 ps and hold at FF +5.0 ps in its first sign-off run.
+- On the machine of run 28 a layout from an empty build folder and its sign-off take about
+  7 h 30 min (global route 4,687 s, detailed route 8,664 s); run 26's machine was faster. Lane 0's stage spread is 230.7 ps
   against 100 ps after placement and the own checks of the spread fail on it, as in runs 24 and
   26; it comes from stages 9 and 10 that are fast in lane 0 alone, and a probe of a routed lane
   power recovery did not change it (runs/25-clock-patch.rst).
