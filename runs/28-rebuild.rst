@@ -31,8 +31,11 @@ run 26's, whose stages from the repair stage to the views took 8,137 s in all; h
 and global route stages alone took 5,913 s. The ECO stage made run 26's swaps (15 flops faster
 for setup, 44 cells slower for hold, one clock buffer) and ended with run 26's drifted figures.
 
-The port hold stage started 5 h 13 min after synthesis and was ended in its extraction, before
-any patch, by the end of the session's working window, so run 28 has no final layout and no
+The port hold stage started 5 h 13 min after synthesis. Its fresh view equalled run 27's
+(setup at SS +0.4 ps, hold at SS +4.4 ps and at FF -5.8 ps, ``scan_in[3]`` to
+``partial_held[0]/SI`` at -5.83 ps and ``scan_in[6]`` to ``partial_held[16]/SI`` at +3.72 ps),
+and it put in the same two RVT buffers (+4.6 and +16.0 ps without their wires). It was ended
+in the patch's route by the end of a working window, so run 28 has no final layout and no
 sign-off run. At this pace a layout from an empty build folder and its sign-off take about
 7 h 30 min on this machine. Its saved databases up to the ECO stage let a later run go on from
 the port hold stage, where the stamps match.
