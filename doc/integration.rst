@@ -413,8 +413,9 @@ handshake under a core reset (BAGPIPE-SMU design review, H1 and H2): a refused d
 cut by a core reset can end with OKAY, and a row write or clear taken as a core reset ends can
 end with ERROR and still be performed. With release 1.1, assert ``core_rst_n`` only while no
 handshake access is in progress, and start none from the assertion of a core reset until
-STATUS.CORE_RESET reads 0 after it. The figures are in the README, sections Release 1.1
-and Targets and results, and in the release notes.
+STATUS.CORE_RESET reads 0 after it. Main mends both faults, and its layout (run 29) is signed
+off but has not been released. The figures are in the README, sections Layouts and Targets and
+results, and in the release notes.
 
 * The margins are thin: setup at SS +2.1 ps, hold at FF +3.9 ps, and the worst slew at SS 0.7 ps
   under the 320 ps limit. Your own timing of the block, with another extraction or another

@@ -495,8 +495,9 @@ setup gains and the worst hold slack stays at the hold margin or no worse
 
 With the SRAM clock gates, each macro's clock arrives one gate later than in release 1.1. That
 takes time from the read paths out of the macros and makes the 50 ps hold at the macro inputs
-harder to meet. Each chip enable must now also meet the setup of its gate's latch. No layout has
-been built with the gates, so none of this is measured yet.
+harder to meet. Each chip enable must now also meet the setup of its gate's latch. Main's layout
+with the gates (run 29) meets setup and hold at every corner in both modes, setup by +0.4 ps at
+SS and hold by +5.0 ps at FF.
 
 Clock arrival on the final layout of release 1.1, late at SS and early at FF, in ps (run 20):
 
@@ -857,6 +858,6 @@ empty cells.
 
 The SRAM clock gates (section `Memories`_) and the mend of the configuration handshake under a
 core reset (BAGPIPE-SMU design review, H1 and H2) came after release 1.1. The sign-off bench
-check measures the same 106.84 cycles a compression with them. Runs 21 to 24 laid them out, and
-the README gives run 24's figures. Every layout, timing and power figure in this document that
-names no other run is release 1.1's.
+check measures the same 106.84 cycles a compression with them. Run 29 laid them out from an empty
+build folder to SIGNOFF PASS, and the README gives run 29's figures beside release 1.1's. Every
+layout, timing and power figure in this document that names no other run is release 1.1's.

@@ -6,31 +6,26 @@ Main since release 1.1
 
 No release has been made since release 1.1. Main differs from it in two RTL changes, the SRAM
 clock gates and the mend of the configuration handshake under a core reset (BAGPIPE-SMU design
-review, G1 to G7, H1 and H2), and in the flow options that run 23 signed off with, which are now
-the defaults. Run 23 signed off the flow options on the RTL before the mend, and its build
-folder was lost before its figures were committed. Run 24 laid out main's RTL from an empty
-build folder (commit c6c5db3) and ended SIGNOFF FAIL on setup and one hold endpoint, so main is
-not signed off. Against release 1.1, target by target:
+review, G1 to G7, H1 and H2), and in the flow's defaults (README, section Flow options). Main's
+layout is run 29, from an empty build folder on commit 24aa515, whose whole sign-off run ended
+SIGNOFF PASS (run record Run 29). Against release 1.1, target by target:
 
-=========================  ==============  ==============  ==============  ===============
-figure                     release 1.1     run 23          run 24          release 1.2 aim
-=========================  ==============  ==============  ==============  ===============
-power at TT                90.0 mW         66.96 mW        65.99 mW        72.0 mW
-core_clk skew at SS        85.5 ps         65.1 ps         66.4 ps         50 ps
-setup at SS                +2.1 ps         +2.2 ps         -49.2 ps        +10 ps
-hold at FF                 +3.9 ps         +5.1 ps         -6.2 ps         +5 ps
-worst slew at SS           319.3 ps        301.1 ps        292.8 ps        300 ps
-cells                      93,803          not kept        94,507          93,803
-cell area                  12,635 um2      12,850 um2      12,745 um2      12,635 um2
-lane stage spread          51.9, 84.6 ps   132.1, 39.7 ps  168.4, 56.9 ps  100 ps
-handshake faults           carried         carried         mended
-=========================  ==============  ==============  ==============  ===============
+=========================  ==============  ==============  ===============
+figure                     release 1.1     run 29          release 1.2 aim
+=========================  ==============  ==============  ===============
+power at TT                90.0 mW         65.94 mW        72.0 mW
+core_clk skew at SS        85.5 ps         71.9 ps         50 ps
+setup at SS                +2.1 ps         +0.4 ps         +10 ps
+hold at FF                 +3.9 ps         +5.0 ps         +5 ps
+worst slew at SS           319.3 ps        280 ps          300 ps
+cells                      93,803          94,462          93,803
+cell area                  12,635 um2      12,740 um2      12,635 um2
+lane stage spread          51.9, 84.6 ps   212.8, 53.2 ps  100 ps
+handshake faults           carried         mended
+=========================  ==============  ==============  ===============
 
-Power fell because each SRAM wrapper gates its macro's clock with the chip enable. The slew
-margin came from the global route's slew repair on wires scaled as extracted. Both lanes lie in
-one piece each, from the lane regions. Run 24's setup miss comes from three delay buffers that
-the tree builder put in front of the clock gate clone of ``u_linear_layer.partial_held[1]``
-(run record Run 24).
+Power fell because each SRAM wrapper gates its macro's clock with the chip enable. Lane 0's
+stage spread misses the specification's 100 ps (README, section Status).
 
 Release 1.1 carries both handshake faults. To build it, check out commit 2e5a235 and run
 ``make signoff THREADS=8``.

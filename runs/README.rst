@@ -89,6 +89,11 @@ Rows without a record decided nothing new.
    26f  delay-buffer pick      final         0.4       0           -2.0      n/a       0      12,740 um2  26-delay-buffer-pick.rst
    27a  port hold              port hold     0.4       0           3.7       n/a       0      n/a         27-port-hold.rst
    27b  port hold              final         0.4       0           5.0       n/a       0      n/a         27-port-hold.rst
+   29   main, empty folder     place         -56.2     -124        10.4      n/a       n/a    n/a         29-main-layout.rst
+   29b  main, empty folder     cts+repair    -82.6     -3,949      25.3      n/a       n/a    n/a         29-main-layout.rst
+   29c  main, empty folder     global route  -28.0     -617        n/a       0         n/a    n/a         29-main-layout.rst
+   29d  main, empty folder     port hold     0.4       0           3.7       n/a       0      n/a         29-main-layout.rst
+   29e  main, empty folder     final         0.4       0           5.0       n/a       0      12,740 um2  29-main-layout.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -147,6 +152,12 @@ Run 27 is ``make signoff THREADS=8`` on commit 28466a2 in a copy of run 26's bui
 it ran again from the ECO stage, which ended as run 26's; its first row is the port hold stage's
 own extraction after the patch, with the hold figure at FF, and its final row is the sign-off
 run's.
+Run 28 is ``make signoff THREADS=8`` from an empty build folder on commit d85fb11; it equalled
+run 26 through the ECO stage and was ended in the port hold stage, so it has no row
+(runs/28-rebuild.rst). Run 29 is ``make signoff THREADS=8`` from an empty build folder on commit
+24aa515, main's layout; its rows equal runs 24, 26 and 27 where they overlap, its port hold row
+is that stage's own extraction after the patch with the hold figure at FF, and its final row is
+the sign-off run's (SIGNOFF PASS).
 Its final row has extracted parasitics. Runs 01 and 02 were timed before any timing repair, with ideal clocks. Run 03 added register
 cloning and the placement stage's setup repair and leakage recovery. Runs 05 and 10 have propagated clocks
 and give the worse hold figure of SS and FF.
