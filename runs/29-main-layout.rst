@@ -84,6 +84,24 @@ canonical reduction and its result) have 158.7 and 238.6 ps to spare at placemen
 has 7.8 ps. The specification calls the job done only when each lane's stages lie within
 100 ps, so this is a miss of main's layout.
 
+A probe read the worst path into each of these stages of both lanes on 3_4_place.odb
+(``report_checks`` after the lane stage check's own ``load_stage``, placement parasitics, ideal
+clocks). The two lanes have the same RTL, but their synthesized logic differs:
+
+* stage 10, lane 0: 14 gates after the flop, from ``gen_canonical.low_q[18]`` to
+  ``result[21]``, arriving at 600.8 ps, six of them SLVT (238.6 ps to spare); lane 1: 17 gates,
+  mostly an AND chain, from ``gen_canonical.borrow_q`` to ``result[23]``, arriving at 781.8 ps,
+  two of them SLVT (76.8 ps).
+* stage 9, lane 0: 11 gates from ``folded_q[0]`` to ``gen_canonical.low_q[23]``, arriving at
+  687.9 ps (158.7 ps); lane 1: 10 gates of the same kinds from ``folded_q[31]``, behind a
+  placement buffer of 68.4 ps, to ``low_q[20]``, arriving at 757.2 ps (101.5 ps).
+
+So the worst path of lane 0's result stage comes out of the flat synthesis shallower than lane
+1's from the same RTL (only the worst path of each stage was read), and lane 0's stage 9 has no buffer on its worst path; both are faster already at placement,
+and the routed stages keep the difference. Stage 1, the slowest of lane 0 at 7.8 ps, cannot gain
+the 131 ps that would bring the spread within 100 ps, so a mend has to give the lanes one
+synthesized structure or slow lane 0's late stages. No such change was made or tried here.
+
 Open
 ----
 

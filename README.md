@@ -163,7 +163,9 @@ Open:
   specification's 100 ps, and the own checks of the spread fail on it (run 29). Stages 9 and 10
   of lane 0, the cube's canonical reduction and its result, have 158.7 and 238.6 ps to spare at
   placement where stage 1 has 7.8 ps; lane 1 meets the target (53.2 ps). Release 1.1 met it in
-  both lanes.
+  both lanes. A probe of the placed database found lane 0's logic for stage 10
+  synthesized shallower than lane 1's from the same RTL (14 against 17 gates on the worst path
+  into stage 10; runs/29-main-layout.rst, Own checks); no mend was tried.
 - Main's margins are thin: setup at SS +0.4 ps and hold at FF +5.0 ps (run 29). Any change
   before the ECO stage gives a new route, on which the same passes can end on either side of
   zero.
