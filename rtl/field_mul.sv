@@ -4,6 +4,10 @@ module field_mul #(
   parameter int MULTIPLICAND_WIDTH = 31,
   parameter bit SQUARE = 1'b0,
   parameter bit CANONICAL = 1'b0,
+  // A canonical multiply can form result_next from a copy of its last stage
+  // registers, so that a load on result_next outside the unit does not share
+  // the logic in front of the result register.
+  parameter bit FORWARD_COPY = 1'b0,
   localparam int STAGES = CANONICAL ? 5 : 4,
   localparam int RESULT_WIDTH = CANONICAL ? 31 : 32
 ) (
@@ -263,37 +267,59 @@ module field_mul #(
   assign high_sum_less = high_sum - 8'd1;
 
   if (CANONICAL) begin : gen_canonical
+    // Subtract p once, since the value is below 2p. A value in [p, 2p) has
+    // bit 31 set or bits 30 to 24 all ones above a nonzero low part, and
+    // subtracting p from it is adding 2^24 - 1 modulo 2^31.
+    function automatic logic [30:0] canonical(input logic [23:0] low, input logic low_nonzero,
+                                              input logic [7:0] high_plain, input logic [7:0] high_less,
+                                              input logic low_borrow);
+      logic [7:0] high;
+      logic       over;
+      high = low_borrow ? high_less : high_plain;
+      over = high[7] | (&high[6:0] & low_nonzero);
+      return over ? {high[6:0] + 7'(low_nonzero), low - 24'd1} : {high[6:0], low};
+    endfunction
+
     // Stage 4 register
     logic [23:0] low_q;
     logic [7:0]  high_q;
     logic [7:0]  high_less_q;
     logic        borrow_q;
+    // The low part's test for zero is formed ahead of the stage 4 register
+    // rather than behind it, since stage 4 is the shorter of the two.
+    logic        low_nonzero_q;
 
     always_ff @(posedge stage_clock[3]) begin
       low_q <= low_difference;
       high_q <= high_sum;
       high_less_q <= high_sum_less;
       borrow_q <= borrow;
+      low_nonzero_q <= |low_difference;
     end
 
-    // Subtract p once, since the value is below 2p. A value in [p, 2p) has
-    // bit 31 set or bits 30 to 24 all ones above a nonzero low part, and
-    // subtracting p from it is adding 2^24 - 1 modulo 2^31.
-    logic [7:0]  high;
-    logic        low_nonzero;
-    logic        over;
-    logic [30:0] reduced;
-
-    assign high = borrow_q ? high_less_q : high_q;
-    assign low_nonzero = |low_q;
-    assign over = high[7] | (&high[6:0] & low_nonzero);
-    assign reduced = {high[6:0] + 7'(low_nonzero), low_q - 24'd1};
-
     // Stage 5 register
-    assign result_next = over ? reduced : {high[6:0], low_q};
+    logic [30:0] result_own;
+
+    assign result_own = canonical(low_q, low_nonzero_q, high_q, high_less_q, borrow_q);
 
     always_ff @(posedge stage_clock[4]) begin
-      result <= result_next;
+      result <= result_own;
+    end
+
+    if (FORWARD_COPY) begin : gen_forward
+      // A second stage 4 register and reduction for result_next. The copy
+      // holds the complement, so that synthesis does not merge it with the
+      // stage 4 register above.
+      // {low part, its test for zero, high sum, high sum less one, borrow}
+      logic [41:0] copy_n;
+
+      always_ff @(posedge stage_clock[3]) begin
+        copy_n <= ~{low_difference, |low_difference, high_sum, high_sum_less, borrow};
+      end
+
+      assign result_next = canonical(~copy_n[41:18], ~copy_n[17], ~copy_n[16:9], ~copy_n[8:1], ~copy_n[0]);
+    end else begin : gen_own
+      assign result_next = result_own;
     end
   end else begin : gen_partial_result
     // Stage 4 register. The result stays below 2p and is not canonical.

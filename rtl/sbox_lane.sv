@@ -1,6 +1,9 @@
 // S-box lane
 
-module sbox_lane (
+module sbox_lane #(
+  // Form result_next from a copy of the last stage registers (see field_mul)
+  parameter bit FORWARD_COPY = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -130,7 +133,8 @@ module sbox_lane (
   field_mul #(
     .MULTIPLICAND_WIDTH(32),
     .SQUARE            (1'b0),
-    .CANONICAL         (1'b1)
+    .CANONICAL         (1'b1),
+    .FORWARD_COPY      (FORWARD_COPY)
   ) u_cube (
     .stage_clock      (stage_clock[10:6]),
     .multiplicand     (square),

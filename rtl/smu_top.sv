@@ -271,8 +271,13 @@ module smu_top #(
     .perm_done_digest  (perm_done_digest)
   );
 
+  // Lane 0's result_next loads the linear layer's partial round register, so
+  // lane 0 forms it from a copy of its last stage registers, and the logic in
+  // front of its result register carries no load outside the lane.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    sbox_lane u_lane (
+    sbox_lane #(
+      .FORWARD_COPY(lane == 0)
+    ) u_lane (
       .clk           (core_clk),
       .rst_n         (core_reset_n),
       .test_mode     (test_mode),

@@ -1,6 +1,9 @@
 // S-box lane testbench
 
-module sbox_lane_tb;
+module sbox_lane_tb #(
+  // 1 runs the lane that forms result_next from its copy of the last stage registers
+  parameter bit FORWARD_COPY = 1'b0
+);
 
   localparam int LATENCY = 10;
 
@@ -18,7 +21,7 @@ module sbox_lane_tb;
   logic [1:0]  result_context;
   logic [3:0]  result_element;
 
-  sbox_lane dut (.*);
+  sbox_lane #(.FORWARD_COPY(FORWARD_COPY)) dut (.*);
 
   always #5 clk = ~clk;
 

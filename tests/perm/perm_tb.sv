@@ -125,7 +125,9 @@ module perm_tb #(
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    sbox_lane u_lane (
+    sbox_lane #(
+      .FORWARD_COPY(lane == 0)
+    ) u_lane (
       .clk           (core_clk),
       .rst_n         (core_reset_n),
       .test_mode     (test_mode),
