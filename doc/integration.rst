@@ -413,9 +413,13 @@ handshake under a core reset (BAGPIPE-SMU design review, H1 and H2): a refused d
 cut by a core reset can end with OKAY, and a row write or clear taken as a core reset ends can
 end with ERROR and still be performed. With release 1.1, assert ``core_rst_n`` only while no
 handshake access is in progress, and start none from the assertion of a core reset until
-STATUS.CORE_RESET reads 0 after it. Main mends both faults, and its layout (run 29) is signed
-off but has not been released. The figures are in the README, sections Layouts and Targets and
-results, and in the release notes.
+STATUS.CORE_RESET reads 0 after it. Main mends both faults but is not signed off and has not
+been released: on its last finished layout (run 29, commit 24aa515) the whole sign-off run ended
+SIGNOFF PASS, but the project's lane stage check and per-stage slack report fail on lane 0's
+stage spread (212.8 ps against the specification's 100 ps), and both stand in the pending list.
+Main's RTL has since changed lane 0 to mend that spread, and no layout of that RTL has been read
+to its end. The figures are in the README, sections Layouts and Targets and results, and in the
+release notes.
 
 * The margins are thin: setup at SS +2.1 ps, hold at FF +3.9 ps, and the worst slew at SS 0.7 ps
   under the 320 ps limit. Your own timing of the block, with another extraction or another

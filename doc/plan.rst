@@ -133,21 +133,30 @@ Stage  Work
 6      cube: partial products compressed to two rows
 7      cube: fold of the high parts, compressed to two rows
 8      cube: 35-bit add
-9      cube: fold of the top four bits, kept as the low 24 bits, a borrow and both high sums
+9      cube: fold of the top four bits, kept as the low 24 bits, their test for zero, a borrow
+       and both high sums
 10     cube: pick the high sum and subtract p once, canonical result register
 =====  ============================================================================
 
 Every stage's worst setup path must lie within 100 ps of every other's. The stages are cut by
 delay rather than by function. The lane's own estimate without placement
-(``scripts/lane_stage_timing.sh``) gives a spread of 151.3 ps, so the limit is met only with the
-sizing of the repairs. The spreads as built are:
+(``scripts/lane_stage_timing.sh``, the lane alone in LVT cells at SS) gives a spread of
+282.1 ps. It follows how synthesis builds the lane as a whole more than the depth of each stage:
+moving the zero test into stage 9 also moved stages 1 and 5, which it does not touch, by 125 and
+146 ps. The limit is met only with the sizing of the repairs and the placement stage's power
+recovery. The spreads as built are:
 
 ==================================================  ==========  ==========  ======
 Layout                                              Lane 0      Lane 1      Run
 ==================================================  ==========  ==========  ======
 after placement and repair, ideal clocks            96.4 ps     104.7 ps    20
 final layout, extracted, propagated clocks          51.9 ps     84.6 ps     20
+after placement and repair, ideal clocks            230.7 ps    74.6 ps     29
+final layout, extracted, propagated clocks          212.8 ps    53.2 ps     29
 ==================================================  ==========  ==========  ======
+
+Runs 20 and 29 were laid out before lane 0 had its own copy for its next-result output
+(section `Linear layer and round sequencer`_).
 
 The hand-off stage slack report gives both, and ``make signoff`` fails when a lane's spread on
 the final layout is over the limit. Lane 1 is over it after placement, where its cells lie in
@@ -184,7 +193,10 @@ and then asks for its initial layer like any other pass.
 
 The partial-round result is held from the lane's next-result output, the value that the lane's
 result register takes at the next edge, so it is in place a cycle early and no select leads the
-fifth-stage adders.
+fifth-stage adders. Lane 0 forms that output from a copy of its stage-9 register and its own
+reduction (``FORWARD_COPY``), so that the long path to the partial-round register shares no
+logic with the path into the lane's result register, and the repairs size each for its own
+slack.
 
 The selects of the datapath are decoded one cycle early into registers, duplicated per unit,
 per context and per element (the first-stage select is one-hot with 64 registers), so that no
@@ -859,5 +871,8 @@ empty cells.
 The SRAM clock gates (section `Memories`_) and the mend of the configuration handshake under a
 core reset (BAGPIPE-SMU design review, H1 and H2) came after release 1.1. The sign-off bench
 check measures the same 106.84 cycles a compression with them. Run 29 laid them out from an empty
-build folder to SIGNOFF PASS, and the README gives run 29's figures beside release 1.1's. Every
+build folder. Its whole sign-off run ended SIGNOFF PASS, but the lane stage check and the stage
+slack report fail on lane 0's spread (212.8 ps), so that layout is not signed off, and both
+stand in the pending list. Lane 0's own copy for its next-result output came after run 29. The
+README gives run 29's figures beside release 1.1's. Every
 layout, timing and power figure in this document that names no other run is release 1.1's.

@@ -4,11 +4,15 @@ BAGPIPE-SMU release notes
 Main since release 1.1
 ----------------------
 
-No release has been made since release 1.1. Main differs from it in two RTL changes, the SRAM
-clock gates and the mend of the configuration handshake under a core reset (BAGPIPE-SMU design
-review, G1 to G7, H1 and H2), and in the flow's defaults (README, section Flow options). Main's
-layout is run 29, from an empty build folder on commit 24aa515, whose whole sign-off run ended
-SIGNOFF PASS (run record Run 29). Against release 1.1, target by target:
+No release has been made since release 1.1. Main differs from it in three RTL changes, the SRAM
+clock gates, the mend of the configuration handshake under a core reset (BAGPIPE-SMU design
+review, G1 to G7, H1 and H2) and lane 0's copy of its last stage registers for its next-result
+output (BAGPIPE-SMU specification, section S-box lane), and in the flow's defaults (README,
+section Flow options). Main's last finished layout is run 29, from an empty build folder on
+commit 24aa515, before the lane change. Its whole sign-off run ended SIGNOFF PASS (run record
+Run 29), but it is not signed off: the project's lane stage check and per-stage slack report
+fail on lane 0's stage spread, and both stand in the pending list. No layout of the lane change
+has been read to its end. Against release 1.1, target by target:
 
 =========================  ==============  ==============  ===============
 figure                     release 1.1     run 29          release 1.2 aim

@@ -94,6 +94,10 @@ Rows without a record decided nothing new.
    29c  main, empty folder     global route  -28.0     -617        n/a       0         n/a    n/a         29-main-layout.rst
    29d  main, empty folder     port hold     0.4       0           3.7       n/a       0      n/a         29-main-layout.rst
    29e  main, empty folder     final         0.4       0           5.0       n/a       0      12,740 um2  29-main-layout.rst
+   30A  lane copy              place         -4.9      -10         n/a       n/a       n/a    n/a         30-lane-balance.rst
+   30B  lane copy, zero test   place         -9.6      -49         n/a       n/a       n/a    n/a         30-lane-balance.rst
+   30   lane copy, zero test   place         -19.5     -399        9.6       n/a       n/a    n/a         30-lane-balance.rst
+   30b  lane copy, zero test   cts+repair    -47.9     -2,121      4.4       n/a       n/a    n/a         30-lane-balance.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -120,6 +124,10 @@ an empty build folder with every stage on the files of commit 2e5a235 (a further
 global route, and the ECO stage's swap rounds repeated as passes); its global-route row is before
 that stage's repairs, its rows from detailed routing on give the hold figure at FF, and its final
 row is the sign-off run's (SIGNOFF PASS).
+Runs 30A and 30B are placement trials of lane 0's copy for its next-result output, with
+``THREADS=4`` on commit a71ab73 with the change; 30B is commit cf385ea. Run 30 is ``make signoff
+THREADS=8`` from an empty build folder on commit cf385ea; the machine was restarted during its
+global-route stage, so it has no later row (runs/30-lane-balance.rst).
 Run 21 is ``make signoff`` from an empty build folder on commit 2ab69c3, the SRAM clock gates,
 with commit d21ce83 pulled in before the tree stage; its ECO stage had not finished, and its last
 row is the routed database with fill and extraction, read by a partial sign-off run (hold at

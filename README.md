@@ -8,7 +8,7 @@ its context and depth, on a second 256-bit AXI4-Stream. The hash is Poseidon2 ov
 p3-koala-bear 0.8.0. Configuration and the empty-subtree defaults are loaded over AHB-Lite on an
 asynchronous fabric clock. The block is closed flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
-![Final layout of main (run 29; the picture is byte for byte run 27's): detailed route, Vt-swap ECO, port hold patch and fill](runs/27-layout.png)
+![Final layout of run 29, main's last finished layout (commit 24aa515; the picture is byte for byte run 27's): detailed route, Vt-swap ECO, port hold patch and fill](runs/27-layout.png)
 
 The cells by unit on release 1.1's layout are in runs/20-final-units.png.
 
@@ -18,10 +18,13 @@ notes are doc/release_notes.rst.
 
 ## Layouts
 
-Main's layout is run 29 (runs/29-main-layout.rst): `make signoff THREADS=8
-SIGNOFF_ARGS=--record` on a fresh clone of commit 24aa515 with an empty build folder. The whole
-`signoff run signoff/smu.toml` ended SIGNOFF PASS, and signoff/pending is empty. Main differs from
-release 1.1 in two RTL changes and in its flow:
+Main is not signed off. Its last finished layout is run 29 (runs/29-main-layout.rst): `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of commit 24aa515 with an empty build
+folder. The whole `signoff run signoff/smu.toml` ended SIGNOFF PASS, but two of the project's own
+checks of `make signoff`, the lane stage check and the stage slack report, fail on lane 0's stage
+spread (212.8 ps against the specification's 100 ps), and both stand in signoff/pending. Main's
+RTL has changed lane 0 since to mend that spread (the third item below), and no layout of it has
+been read to its end. Main differs from release 1.1 in three RTL changes and in its flow:
 
 - Each SRAM wrapper gates its macro's clock with the macro's chip enable (a change after RTL
   freeze, for power; doc/design_review.rst, G1 to G7). tests/sram_clock checks every macro
@@ -31,6 +34,11 @@ release 1.1 in two RTL changes and in its flow:
   after its release (doc/design_review.rst, H1 and H2). The minimum core reset length stays 9
   core cycles at the functional clocks (doc/interface.rst, Minimum lengths). tests/config
   covers both faults.
+- Lane 0 forms its next-result output, which also feeds the linear layer's partial-round
+  register, from a copy of its stage-9 register and its own reduction, so that this long path
+  shares no logic with the path into the lane's result register; the low part's test for zero
+  moves from stage 10 into stage 9 in both lanes (doc/plan.rst, S-box lane). tests/lane runs
+  both builds of the lane, and the latency stays 10 cycles. Run 29 predates this change.
 - The flow options of section Flow options.
 
 No release has been made from main. Release 1.1 is commit 2e5a235, built by run 20 from an
@@ -85,7 +93,7 @@ Release 1.1's figures are run 20's (runs/signoff.csv at commit 6238fad); main's 
 | slew | 320 ps | no pin over; worst 319.3 ps at SS, 297.3 at TT, 311.7 at FF | no pin over; worst 280 ps at SS, 252.8 at TT, 250.5 at FF | signoff electrical check |
 | capacitance | Liberty limits | within | within | signoff electrical check |
 | throughput, sustained workload (testbench run `workload`, counted as in the specification, section Schedule and throughput) | at most 112 cycles per compression | 106.84 | 106.84 | signoff bench check |
-| S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | 10 (the lane RTL is release 1.1's) | tests/lane |
+| S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | 10 (run 29's lane RTL is release 1.1's; main's lane, with and without the copy, is 10 in tests/lane) | tests/lane |
 | lane stage balance, each lane | worst setup slacks within 100 ps | met: 51.9 and 84.6 ps | missed: lane 0 212.8 ps, lane 1 53.2 ps (230.7 and 74.6 ps after placement, ideal clocks) | build/flow/reports/stage_slack.txt |
 | fanout after cloning | at most 32 sinks, stall path included | 32 | 32 | build/flow/reports/cloning.txt, scripts/check_fanout.tcl |
 | SLVT share | at most 28% of cells | 5.3% (4,957 of 93,803) | 7.0% (6,590 of 94,462) | scripts/slvt_share.tcl, scripts/cell_count.tcl |
@@ -106,7 +114,7 @@ The history of every run is in runs/README.rst.
 
 ## Sign-off status
 
-Main (commit 24aa515, run 29): `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty
+Main is not signed off. Its last finished layout, run 29 (commit 24aa515): `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty
 build folder on a fresh clone. Its whole sign-off run ended SIGNOFF PASS with 27 checks passed;
 lock had nothing to judge in that clone, which lay outside the project's working folder. A
 second whole `signoff run signoff/smu.toml -j 8 --record --out build/signoff/checkout` on the
@@ -114,14 +122,15 @@ same build folder, in the project checkout at the same commit, ended SIGNOFF PAS
 checks passed: lock, size, structure, design, bench, placement, crossings, grid, coverage,
 equiv, lvs, electrical, parasitics, slack, corners, rtl, power, mutants, exceptions, clocks,
 constrained, sdc, macros, gatesim, ir, drc, routing and goals; frozen, antenna (no antenna
-rules in the kit), rebuilt, levels, faults and record had nothing to judge. signoff/pending is
-empty, and runs/signoff.csv holds that run's figures. The release bars (`make release`) were
-not run on it, and no release has been made from it.
+rules in the kit), rebuilt, levels, faults and record had nothing to judge; runs/signoff.csv
+holds that run's figures. The release bars (`make release`) were not run on it, and no release
+has been made from it.
 
-The own checks on the same layout pass but one: scan shift through all 16 chains, reset state,
+The own checks on the same layout pass but two: scan shift through all 16 chains, reset state,
 SLVT share, clock slew, floorplan, cell count, fanout, regions, the cloning report and the
 manifest pass; the lane stage check and the stage slack report fail on lane 0's spread (212.8 ps
-against 100 ps), a miss of the specification's balance target.
+against 100 ps), a miss of the specification's balance target. Both stand in signoff/pending
+(keys lane-stages and stage-slack-report), so that layout is not signed off.
 
 Release 1.1 (commit 2e5a235, run 20): the whole sign-off run and the release bars (with the
 checkout at commit 6238fad, which adds only the recorded figures) ended SIGNOFF PASS, with 28
@@ -141,10 +150,11 @@ The floorplan stage takes the outline as given. Synthesis now keeps the flip-flo
 RTL names (79,697 cells, 9,852 um2 of cells), which does not change the RTL.
 The core is inset by 1.08 um on every side. signoff/smu.toml holds these figures as goals, so a
 layout with another outline fails sign-off. From here on an RTL change needs a reason from a
-report, a review or a failing test. Two changes have come since: the SRAM clock gates, with their
-reason from the power figures of release 1.1 and a review of their own, and the mend of the
+report, a review or a failing test. Three changes have come since: the SRAM clock gates, with their
+reason from the power figures of release 1.1 and a review of their own, the mend of the
 configuration handshake under a core reset, with the failing cases of doc/design_review.rst, H1
-and H2.
+and H2, and lane 0's copy for its next-result output, with its reason from the failing lane
+stage check on run 29's layout.
 
 ## Status
 
@@ -154,18 +164,18 @@ survivor proved equivalent) and coverage, the constraints for both modes with sc
 shift, the crossings and structure checks, the flow from synthesis to GDS with register cloning
 (stall path included), scan stitching (16 chains), the clock tree with cloned clock gates,
 detailed routing to no violation, the ECO stage's swaps between Vt flavours, the port hold stage,
-the hand-off views and reports (section Hand-off), the integration notes, release 1.1 (run 20)
-and main's layout (run 29), each built by `make signoff` from an empty build folder and signed
-off by the whole `signoff run signoff/smu.toml` (SIGNOFF PASS) with the pending list empty.
+the hand-off views and reports (section Hand-off), the integration notes, and release 1.1
+(run 20), built by `make signoff` from an empty build folder and signed off by the whole
+`signoff run signoff/smu.toml` (SIGNOFF PASS) with the pending list empty and every own check
+passing. Main is not signed off (section Sign-off status).
 
 Open:
-- Lane 0's stage spread on main's layout is 212.8 ps (230.7 ps after placement) against the
-  specification's 100 ps, and the own checks of the spread fail on it (run 29). Stages 9 and 10
-  of lane 0, the cube's canonical reduction and its result, have 158.7 and 238.6 ps to spare at
-  placement where stage 1 has 7.8 ps; lane 1 meets the target (53.2 ps). Release 1.1 met it in
-  both lanes. A probe of the placed database found lane 0's logic for stage 10
-  synthesized shallower than lane 1's from the same RTL (14 against 17 gates on the worst path
-  into stage 10; runs/29-main-layout.rst, Own checks); no mend was tried.
+- Lane 0's stage spread on main's last finished layout (run 29) is 212.8 ps (230.7 ps after
+  placement) against the specification's 100 ps; the lane stage check and the stage slack report
+  fail on it and stand in signoff/pending, and main is not signed off. Lane 0's result also fed
+  the partial-round register through the same logic, which the repairs kept fast, so its stage 10
+  had 238.6 ps to spare at placement where stage 1 had 7.8 ps. Main's RTL now gives that path a
+  copy of its own (section Layouts); no layout of it has been read to its end.
 - Main's margins are thin: setup at SS +0.4 ps and hold at FF +5.0 ps (run 29). Any change
   before the ECO stage gives a new route, on which the same passes can end on either side of
   zero.
