@@ -6,16 +6,22 @@
 # on its saved database and parasitics read +0.42 and -5.83 ps, as the final stage did. This stage
 # therefore starts fresh on the ECO's database, with its own extraction. Each endpoint of a path
 # from an input port that misses hold at either corner gets RVT buffers at its pin until its slack
-# reaches the 5 ps margin, up to three (port_hold_buffers in flow/patch.tcl); only the new buffers
+# reaches the 5 ps margin, up to five (port_hold_buffers in flow/patch.tcl); only the new buffers
 # are placed and only the changed nets are routed again. Endpoints that meet hold but lie under the
 # margin are listed and left: each patched port net is a long wire routed again, and on run 26's
 # ECO database the patch of scan_in[6] (+3.7 ps at FF) kept ten violations through three routes of
 # 60 iterations, shorts on M4 along the die's bottom edge between its net and three others.
 # PORT_HOLD=0 leaves the database as it is.
+#
+# The stage judges hold with scan_en free, as the repair and ECO stages repair it, so that the
+# shift mode's paths from scan_en to the SE pins count as paths from an input port too; with
+# scan_en held at 0, as in func mode, they are not timed at all. Its slack summaries are func
+# mode's, with scan_en at 0, as every other stage's.
 source flow/common.tcl
 load_stage
 set ::clock_tree_built 1
 load_timing {ss ff}
+unset_case_analysis [get_ports scan_en]
 source flow/clock_patch.tcl
 source flow/patch.tcl
 set block [ord::get_db_block]
@@ -43,7 +49,9 @@ proc read_fresh_extraction {name database} {
   set ::env(INPUT_DB) $saved
   if {$failed || ![file exists $::build/$name.spef]} { puts $log; error "hold: the extraction of $database failed" }
   foreach corner $::corners { read_spef -corner $corner $::build/$name.spef }
+  set_case_analysis 0 [get_ports scan_en]
   report_slack
+  unset_case_analysis [get_ports scan_en]
 }
 # The endpoints under the margin at each corner, worst first, up to ten a corner
 proc report_hold_endpoints {label} {
@@ -70,7 +78,7 @@ if {!([info exists ::env(PORT_HOLD)] && $::env(PORT_HOLD)) || ![llength $misses]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-lassign [port_hold_buffers 0.0 $port_hold_margin] new_buffers names
+lassign [port_hold_buffers 0.0 $port_hold_margin 5] new_buffers names
 set changed_nets {}
 foreach name $names {
   set net [$block findNet $name]

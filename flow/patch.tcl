@@ -114,15 +114,16 @@ proc endpoint_hold {name} {
 
 # A path from an input port has only the port's buffer to slow down, so Vt swaps cannot mend its
 # hold: each endpoint on such a path under the slack given (select) gets an RVT buffer at its pin,
-# up to three, until its slack without the new wires reaches the margin. Needs global_route
-# -start_incremental first. Returns the new buffers (a dict) and the names of the changed nets.
-proc port_hold_buffers {select margin} {
+# up to the number given (most, three unless given), until its slack without the new wires
+# reaches the margin. Needs global_route -start_incremental first. Returns the new buffers (a
+# dict) and the names of the changed nets.
+proc port_hold_buffers {select margin {most 3}} {
   set new_buffers {}
   set changed_names {}
   set index 0
   foreach name [port_hold_misses $select] {
     set iterm [db_pin [sta::find_pin $name]]
-    for {set added 0} {$added < 3 && [endpoint_hold $name] < $margin} {incr added} {
+    for {set added 0} {$added < $most && [endpoint_hold $name] < $margin} {incr added} {
       lassign [$iterm getAvgXY] - x y
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$iterm getNet] getName] -load_pins [list $name] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
