@@ -414,11 +414,13 @@ cut by a core reset can end with OKAY, and a row write or clear taken as a core 
 end with ERROR and still be performed. With release 1.1, assert ``core_rst_n`` only while no
 handshake access is in progress, and start none from the assertion of a core reset until
 STATUS.CORE_RESET reads 0 after it. Main mends both faults but is not signed off and has not
-been released: on its last finished layout (run 29, commit 24aa515) the whole sign-off run ended
-SIGNOFF PASS, but the project's lane stage check and per-stage slack report fail on lane 0's
-stage spread (212.8 ps against the specification's 100 ps), and both stand in the pending list.
-Main's RTL has since changed lane 0 to mend that spread, and no layout of that RTL has been read
-to its end. The figures are in the README, sections Layouts and Targets and results, and in the
+been released. On the last finished layout of its RTL (run 31, commit 131d18a) the whole
+sign-off run ended SIGNOFF FAIL on hold in shift mode (-27.9 ps at TT, from ``scan_en`` to 40
+scan-enable pins), which stands in the pending list, while every project check passed, lane 0's
+stage balance among them. Main's flow buffers those pins in its port hold stage, but no layout
+of main's commit has been read to its end. The last layout that ended SIGNOFF PASS (run 29,
+commit 24aa515) fails the project's lane stage check (212.8 ps against 100 ps) and is not signed
+off either. The figures are in the README, sections Layouts and Targets and results, and in the
 release notes.
 
 * The margins are thin: setup at SS +2.1 ps, hold at FF +3.9 ps, and the worst slew at SS 0.7 ps

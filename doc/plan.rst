@@ -153,10 +153,12 @@ after placement and repair, ideal clocks            96.4 ps     104.7 ps    20
 final layout, extracted, propagated clocks          51.9 ps     84.6 ps     20
 after placement and repair, ideal clocks            230.7 ps    74.6 ps     29
 final layout, extracted, propagated clocks          212.8 ps    53.2 ps     29
+after placement and repair, ideal clocks            75.6 ps     41.9 ps     31
+final layout, extracted, propagated clocks          69.4 ps     48.0 ps     31
 ==================================================  ==========  ==========  ======
 
 Runs 20 and 29 were laid out before lane 0 had its own copy for its next-result output
-(section `Linear layer and round sequencer`_).
+(section `Linear layer and round sequencer`_), run 31 with it.
 
 The hand-off stage slack report gives both, and ``make signoff`` fails when a lane's spread on
 the final layout is over the limit. Lane 1 is over it after placement, where its cells lie in
@@ -508,8 +510,10 @@ setup gains and the worst hold slack stays at the hold margin or no worse
 With the SRAM clock gates, each macro's clock arrives one gate later than in release 1.1. That
 takes time from the read paths out of the macros and makes the 50 ps hold at the macro inputs
 harder to meet. Each chip enable must now also meet the setup of its gate's latch. Main's layout
-with the gates (run 29) meets setup and hold at every corner in both modes, setup by +0.4 ps at
-SS and hold by +5.0 ps at FF.
+with the gates and lane 0's copy (run 31) meets setup at every corner in both modes, by +0.7 ps
+at SS, and hold in func mode, by +4.1 ps at FF, and misses hold in shift mode by 27.9 ps at TT
+on the paths from ``scan_en`` to 40 scan-enable pins of the ingress dispatcher, which the port
+hold stage is to buffer.
 
 Clock arrival on the final layout of release 1.1, late at SS and early at FF, in ps (run 20):
 
@@ -777,9 +781,12 @@ timing, read in one session through hundreds of trial swaps that are undone when
 test, drifts from a fresh reading of the same database: on run 26's route it closed at setup at
 SS -771.3 ps and hold at FF +3.7 ps, where a new session on the saved database and the same
 parasitics read +0.42 and -5.83 ps, as the final stage did. The stage lists the hold endpoints
-under the 5 ps margin at each corner. A path from an input port has only the port's buffer to
-slow down, so each endpoint of such a path that misses hold gets RVT buffers at its pin, up to
-three, until its slack without the new wires reaches the margin; only the new buffers are placed,
+under the 5 ps margin at each corner. It judges hold with ``scan_en`` free, as the repair and
+ECO stages repair it, so that shift mode's paths from ``scan_en`` to the SE pins count as paths
+from an input port; with ``scan_en`` held at 0, as in func mode, they are not timed. A path from
+an input port has only the port's buffer to slow down, so each endpoint of such a path that
+misses hold gets RVT buffers at its pin, up to five, until its slack without the new wires
+reaches the margin; only the new buffers are placed,
 with every other cell held, and only the changed nets are routed again
 (``flow/patch.tcl``). Port endpoints that meet hold under the margin are listed and left, since
 each patched port net is a long wire routed again: on run 26's ECO database the patch of
@@ -872,7 +879,9 @@ The SRAM clock gates (section `Memories`_) and the mend of the configuration han
 core reset (BAGPIPE-SMU design review, H1 and H2) came after release 1.1. The sign-off bench
 check measures the same 106.84 cycles a compression with them. Run 29 laid them out from an empty
 build folder. Its whole sign-off run ended SIGNOFF PASS, but the lane stage check and the stage
-slack report fail on lane 0's spread (212.8 ps), so that layout is not signed off, and both
-stand in the pending list. Lane 0's own copy for its next-result output came after run 29. The
-README gives run 29's figures beside release 1.1's. Every
+slack report failed on lane 0's spread (212.8 ps), so that layout is not signed off. Run 31
+laid out lane 0's own copy for its next-result output from an empty build folder: every project
+check passed, the stage balance among them, and the whole sign-off run ended SIGNOFF FAIL on
+hold in shift mode, which stands in the pending list. The README gives run 31's figures beside
+release 1.1's. Every
 layout, timing and power figure in this document that names no other run is release 1.1's.

@@ -8,28 +8,31 @@ No release has been made since release 1.1. Main differs from it in three RTL ch
 clock gates, the mend of the configuration handshake under a core reset (BAGPIPE-SMU design
 review, G1 to G7, H1 and H2) and lane 0's copy of its last stage registers for its next-result
 output (BAGPIPE-SMU specification, section S-box lane), and in the flow's defaults (README,
-section Flow options). Main's last finished layout is run 29, from an empty build folder on
-commit 24aa515, before the lane change. Its whole sign-off run ended SIGNOFF PASS (run record
-Run 29), but it is not signed off: the project's lane stage check and per-stage slack report
-fail on lane 0's stage spread, and both stand in the pending list. No layout of the lane change
-has been read to its end. Against release 1.1, target by target:
+section Flow options). Main is not signed off. The last finished layout of its RTL is run 31,
+from an empty build folder on commit 131d18a, whose flow is main's but for the port hold stage:
+its whole sign-off run ended SIGNOFF FAIL on hold in shift mode, which stands in the pending
+list, and every project check passed (run record Runs 30 to 32). No layout of main's commit has
+been read to its end. Against release 1.1, target by target:
 
-=========================  ==============  ==============  ===============
-figure                     release 1.1     run 29          release 1.2 aim
-=========================  ==============  ==============  ===============
-power at TT                90.0 mW         65.94 mW        72.0 mW
-core_clk skew at SS        85.5 ps         71.9 ps         50 ps
-setup at SS                +2.1 ps         +0.4 ps         +10 ps
-hold at FF                 +3.9 ps         +5.0 ps         +5 ps
-worst slew at SS           319.3 ps        280 ps          300 ps
-cells                      93,803          94,462          93,803
-cell area                  12,635 um2      12,740 um2      12,635 um2
-lane stage spread          51.9, 84.6 ps   212.8, 53.2 ps  100 ps
+=========================  ==============  =====================  ===============
+figure                     release 1.1     run 31                 release 1.2 aim
+=========================  ==============  =====================  ===============
+power at TT                90.0 mW         66.23 mW               72.0 mW
+core_clk skew at SS        85.5 ps         71.6 ps                50 ps
+setup at SS                +2.1 ps         +0.7 ps                +10 ps
+hold at FF                 +3.9 ps         +4.1 ps func,          +5 ps
+                                           -26.3 ps shift
+worst slew at SS           319.3 ps        304.1 ps               300 ps
+cells                      93,803          95,492                 93,803
+cell area                  12,635 um2      12,802 um2             12,635 um2
+lane stage spread          51.9, 84.6 ps   69.4, 48.0 ps          100 ps
 handshake faults           carried         mended
-=========================  ==============  ==============  ===============
+=========================  ==============  =====================  ===============
 
 Power fell because each SRAM wrapper gates its macro's clock with the chip enable. Lane 0's
-stage spread misses the specification's 100 ps (README, section Status).
+stage spread meets the specification's 100 ps with its own copy for its next-result output;
+on run 29, before that change, it was 212.8 ps. Hold in shift mode is missed (README, section
+Status).
 
 Release 1.1 carries both handshake faults. To build it, check out commit 2e5a235 and run
 ``make signoff THREADS=8``.

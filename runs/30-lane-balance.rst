@@ -1,5 +1,5 @@
-Runs 30 and 31: lane 0's stage balance
-======================================
+Runs 30 to 32: lane 0's stage balance
+=====================================
 
 Lane 0's stage spread on run 29's layout was 212.8 ps against the specification's 100 ps
 (230.7 ps after placement), and the lane stage check and the stage slack report failed on it.
@@ -75,3 +75,67 @@ tree and repair     -47.9 / -2,121.2, hold at SS +4.4, at FF -26.2
                     dispatcher's previous_key)
 global route        -21.4 / -161.6 after setup repair, hold at FF -14.8
 ==================  ====================================================
+
+Run 31
+------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of commit 131d18a (commit
+cf385ea's flow and RTL, with the documents of the pending rows) with an empty build folder. Every
+stage through the repair stage equalled run 30's figures. The flow took 11,598 s (3 h 13 min)
+to the end of its last own check, on a machine about twice as fast as run 30's. At SS in func
+mode, in ps, from the run's log:
+
+==================  ====================================================
+stage               run 31
+==================  ====================================================
+place               -19.5 / -399.1, hold at SS +9.6 (335 s)
+tree and repair     -47.9 / -2,121.2, hold at SS +4.4, at FF -26.2
+                    (1,250 s)
+global route        -22.1 / -125.3, hold at SS +2.6, at FF -14.8
+                    (2,123 s)
+detailed route      -33.6 / -743.0, hold at SS -5.0, at FF -13.2; no
+                    violation (3,883 s)
+ECO                 +0.7 / 0, hold at SS +9.5, at FF +3.4 (257 s)
+port hold           no patch: no path from an input port missed hold
+final               +0.7 / 0, hold at SS +9.5, at FF +3.4
+==================  ====================================================
+
+The repair stage's hold repair stopped at -45.4 ps on ``u_ingress.previous_key[3][10]/SE``
+after 40 buffers (RSZ-0064). The lane stage check on the repair stage's database
+(``make lane-stages DB=build/flow/4_2_repair.odb``, ideal clocks) gave lane 0 46.3 ps and lane 1
+53.6 ps.
+
+The whole sign-off run ended SIGNOFF FAIL with 27 checks passed and one failed, slack: hold in
+shift mode, from ``scan_en`` to the SE pins of 40 registers of the ingress dispatcher
+(``previous_key`` and ``pending_key_q``), -26.4 ps at SS, -27.9 at TT and -26.3 at FF. The
+worst endpoint's clock passes a leaf buffer of 64 ps at FF, against about 20 ps for each other buffer on its path, and arrives 59 ps
+after the mean arrival to which the scan_en budget is referenced. Func mode met hold (+4.1 ps at
+FF) and setup (+0.7 ps at SS). Every own check and both reports passed; the stage slack report
+gave lane 0 69.4 ps (stage 1 at 5.8 ps to spare, stage 10 at 75.2) and lane 1 48.0 ps on the
+final layout, and 75.6 and 41.9 ps after placement. The layout picture that the final stage drew
+is runs/31-layout.png, the stage slack report is runs/31-stage-slack.txt, and runs/signoff.csv
+holds the sign-off run's figures.
+
+The port hold stage judged hold in func mode, where scan_en is held at 0 and its paths are not
+timed, so it saw none of the 40. Commit fd56ed3 has the stage judge hold with scan_en free, as
+the repair and ECO stages do for their hold repairs, and lets it put up to five buffers at an
+endpoint. A dry run of the stage's selection and buffering on run 31's ECO database, without the
+route, found 43 endpoints (worst -30.3 ps at SS) and brought all of them to the 5 ps margin,
+without the new wires, with 158 buffers, two to five an endpoint; with three at most, 38 stayed
+short.
+
+Run 32
+------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit fd56ed3 in run 31's build folder.
+The stamps ran the ECO stage again, since it reads ``flow/patch.tcl``; its figures equalled run
+31's. The port hold stage found the 43 endpoints of the dry run and put in 158 buffers. Its
+patch route stopped once at DRT-1231 on ``u_linear_layer.third_rows[392]/SE``, a net that it
+had not touched, and routed again with that net's wires off. The second and the third route each
+left the same two shorts, one on M2 and one on M3, between the hold buffer nets
+``eco_hold_net_7424803`` and ``eco_hold_net_13924868`` and the nets ``_073419_`` and
+``net17558``, although the wires of all four came off before the third route. The run was
+stopped during the fourth and last route, about 85 minutes after it started, so run 32 has no
+final layout, no sign-off run and no row beyond the port hold stage's selection. The cause of
+the shorts was not traced: the buffers are placed at their endpoints' pins, up to five in one
+place, and legalized with every other cell held.

@@ -98,6 +98,12 @@ Rows without a record decided nothing new.
    30B  lane copy, zero test   place         -9.6      -49         n/a       n/a       n/a    n/a         30-lane-balance.rst
    30   lane copy, zero test   place         -19.5     -399        9.6       n/a       n/a    n/a         30-lane-balance.rst
    30b  lane copy, zero test   cts+repair    -47.9     -2,121      4.4       n/a       n/a    n/a         30-lane-balance.rst
+   31   lane copy, empty       place         -19.5     -399        9.6       n/a       n/a    n/a         30-lane-balance.rst
+   31b  lane copy, empty       cts+repair    -47.9     -2,121      4.4       n/a       n/a    n/a         30-lane-balance.rst
+   31c  lane copy, empty       global route  -22.1     -125        2.6       0         n/a    n/a         30-lane-balance.rst
+   31d  lane copy, empty       detail route  -33.6     -743        -13.2     n/a       0      n/a         30-lane-balance.rst
+   31e  lane copy, empty       eco (Vt)      0.7       0           3.4       n/a       0      n/a         30-lane-balance.rst
+   31f  lane copy, empty       final         0.7       0           -27.9     n/a       0      12,802 um2  30-lane-balance.rst
    ===  =====================  ============  ========  ==========  ========  ========  =====  ==========  =================================
 
 Run 07 went on into detailed routing, which was stopped before it converged. Runs 08 to 11
@@ -127,7 +133,12 @@ row is the sign-off run's (SIGNOFF PASS).
 Runs 30A and 30B are placement trials of lane 0's copy for its next-result output, with
 ``THREADS=4`` on commit a71ab73 with the change; 30B is commit cf385ea. Run 30 is ``make signoff
 THREADS=8`` from an empty build folder on commit cf385ea; the machine was restarted during its
-global-route stage, so it has no later row (runs/30-lane-balance.rst).
+global-route stage, so it has no later row (runs/30-lane-balance.rst). Run 31 is ``make signoff
+THREADS=8`` from an empty build folder on commit 131d18a (cf385ea's RTL and flow); its detailed
+route and ECO rows give the hold figure at FF, and its final row is the sign-off run's, whose
+hold figure is the worst of its corners, shift mode at TT (SIGNOFF FAIL on slack). Run 32 is ``make signoff THREADS=8``
+on commit fd56ed3 in run 31's build folder, from the ECO stage on; its port hold stage's patch
+route kept two shorts and the run was stopped, so it has no row.
 Run 21 is ``make signoff`` from an empty build folder on commit 2ab69c3, the SRAM clock gates,
 with commit d21ce83 pulled in before the tree stage; its ECO stage had not finished, and its last
 row is the routed database with fill and extraction, read by a partial sign-off run (hold at

@@ -8,7 +8,7 @@ its context and depth, on a second 256-bit AXI4-Stream. The hash is Poseidon2 ov
 p3-koala-bear 0.8.0. Configuration and the empty-subtree defaults are loaded over AHB-Lite on an
 asynchronous fabric clock. The block is closed flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
-![Final layout of run 29, main's last finished layout (commit 24aa515; the picture is byte for byte run 27's): detailed route, Vt-swap ECO, port hold patch and fill](runs/27-layout.png)
+![Final layout of run 31 (commit 131d18a, main's RTL), the last finished layout: detailed route, Vt-swap ECO and fill](runs/31-layout.png)
 
 The cells by unit on release 1.1's layout are in runs/20-final-units.png.
 
@@ -18,13 +18,19 @@ notes are doc/release_notes.rst.
 
 ## Layouts
 
-Main is not signed off. Its last finished layout is run 29 (runs/29-main-layout.rst): `make
-signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of commit 24aa515 with an empty build
-folder. The whole `signoff run signoff/smu.toml` ended SIGNOFF PASS, but two of the project's own
-checks of `make signoff`, the lane stage check and the stage slack report, fail on lane 0's stage
-spread (212.8 ps against the specification's 100 ps), and both stand in signoff/pending. Main's
-RTL has changed lane 0 since to mend that spread (the third item below), and no layout of it has
-been read to its end. Main differs from release 1.1 in three RTL changes and in its flow:
+Main is not signed off, and no layout of main's commit (fd56ed3) has been read to its end. The
+last finished layout is run 31 (runs/30-lane-balance.rst): `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a fresh clone of commit 131d18a with an empty build folder. Commit
+131d18a has main's RTL and main's flow but for the port hold stage. On run 31 every own check of
+`make signoff` passed, lane 0's stage balance among them (69.4 ps against the specification's
+100 ps), but the whole `signoff run signoff/smu.toml` ended SIGNOFF FAIL on one check, slack:
+hold in shift mode, -27.9 ps at TT, from scan_en to 40 SE pins of the ingress dispatcher. That
+miss stands in signoff/pending. Main's port hold stage now judges those paths (commit fd56ed3),
+but its run on run 31's build folder (run 32) kept two routing shorts in its patch and was
+stopped without a final layout. The last layout that ended SIGNOFF PASS is run 29 (commit
+24aa515, before the lane change; runs/29-main-layout.rst), on which the lane stage check and the
+stage slack report fail on lane 0's spread of 212.8 ps, so it is not signed off either. Main
+differs from release 1.1 in three RTL changes and in its flow:
 
 - Each SRAM wrapper gates its macro's clock with the macro's chip enable (a change after RTL
   freeze, for power; doc/design_review.rst, G1 to G7). tests/sram_clock checks every macro
@@ -65,8 +71,9 @@ The flow's defaults are the options that main's layout is built with:
   of the flops that launch failing setup paths, where setup gains and hold is no worse, before
   hold repair and routing (flow/clock_patch.tcl; doc/plan.rst, Clock tree).
 - `PORT_HOLD=1` adds the port hold stage after the ECO stage (flow/6_2_hold.tcl): in a fresh
-  session, with its own extraction, each endpoint of a path from an input port that misses hold
-  gets RVT buffers at its pin, placed with every other cell held and routed as a patch
+  session, with its own extraction, each endpoint of a path from an input port that misses hold,
+  with scan_en free so that shift mode's paths from scan_en to the SE pins count, gets up to five
+  RVT buffers at its pin, placed with every other cell held and routed as a patch
   (flow/patch.tcl). The ECO stage's own timing drifts through its trial swaps, so this stage
   judges the ECO's result afresh.
 
@@ -84,53 +91,61 @@ run at the commit named here, and none has been run on main's flow since:
 
 Timing is func mode with 5% OCV and 27 ps setup uncertainty, on the final layout with extracted
 parasitics and propagated clocks, as the sign-off run measured it, unless a row says otherwise.
-Release 1.1's figures are run 20's (runs/signoff.csv at commit 6238fad); main's are run 29's (runs/signoff.csv, runs/29-main-layout.rst).
+Release 1.1's figures are run 20's (runs/signoff.csv at commit 6238fad); main's are run 31's (runs/signoff.csv, runs/30-lane-balance.rst), the last layout of main's RTL that was read to its end. Run 31's flow is main's but for the port hold stage (section Layouts).
 
-| target (specification) | limit | release 1.1 (run 20) | main (run 29) | source |
+| target (specification) | limit | release 1.1 (run 20) | main's RTL (run 31) | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 909 ps, WNS >= 0 | +2.1 ps; +143.6 ps at TT, +206.2 ps at FF; shift mode +376.5 ps at SS | +0.4 ps; +158.5 ps at TT, +236.4 ps at FF; shift mode +424.6 ps at SS | signoff slack check |
-| hold | WNS >= 0 at every corner | met in both modes; +3.9 ps at FF, +11.0 ps (func) and +9.8 ps (shift) at TT, +20.6 ps at SS | met in both modes; +5.0 ps at FF, +11.6 ps at TT, +21.6 ps at SS | signoff slack check |
-| slew | 320 ps | no pin over; worst 319.3 ps at SS, 297.3 at TT, 311.7 at FF | no pin over; worst 280 ps at SS, 252.8 at TT, 250.5 at FF | signoff electrical check |
+| core clock, setup at SS | 909 ps, WNS >= 0 | +2.1 ps; +143.6 ps at TT, +206.2 ps at FF; shift mode +376.5 ps at SS | +0.7 ps; +157.3 ps at TT, +222.0 ps at FF; shift mode +367.6 ps at SS | signoff slack check |
+| hold | WNS >= 0 at every corner | met in both modes; +3.9 ps at FF, +11.0 ps (func) and +9.8 ps (shift) at TT, +20.6 ps at SS | missed in shift mode: -26.4 ps at SS, -27.9 ps at TT, -26.3 ps at FF, from scan_en to 40 SE pins of the ingress dispatcher (signoff/pending); func mode met, +4.1 ps at FF, +8.0 ps at TT, +9.5 ps at SS | signoff slack check |
+| slew | 320 ps | no pin over; worst 319.3 ps at SS, 297.3 at TT, 311.7 at FF | no pin over; worst 304.1 ps at SS, 280.5 at TT, 290.6 at FF | signoff electrical check |
 | capacitance | Liberty limits | within | within | signoff electrical check |
 | throughput, sustained workload (testbench run `workload`, counted as in the specification, section Schedule and throughput) | at most 112 cycles per compression | 106.84 | 106.84 | signoff bench check |
-| S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | 10 (run 29's lane RTL is release 1.1's; main's lane, with and without the copy, is 10 in tests/lane) | tests/lane |
-| lane stage balance, each lane | worst setup slacks within 100 ps | met: 51.9 and 84.6 ps | missed: lane 0 212.8 ps, lane 1 53.2 ps (230.7 and 74.6 ps after placement, ideal clocks) | build/flow/reports/stage_slack.txt |
+| S-box lane latency | at most 10 cycles | 10, on 3,820 random and edge operands | 10, with lane 0's copy (tests/lane runs the lane with and without it) | tests/lane |
+| lane stage balance, each lane | worst setup slacks within 100 ps | met: 51.9 and 84.6 ps | met: lane 0 69.4 ps, lane 1 48.0 ps (75.6 and 41.9 ps after placement, ideal clocks) | build/flow/reports/stage_slack.txt |
 | fanout after cloning | at most 32 sinks, stall path included | 32 | 32 | build/flow/reports/cloning.txt, scripts/check_fanout.tcl |
-| SLVT share | at most 28% of cells | 5.3% (4,957 of 93,803) | 7.0% (6,590 of 94,462) | scripts/slvt_share.tcl, scripts/cell_count.tcl |
+| SLVT share | at most 28% of cells | 5.3% (4,957 of 93,803) | 6.8% (6,457 of 95,492) | scripts/slvt_share.tcl, scripts/cell_count.tcl |
 | outline | rectangle 1.6:1 at 53% starting utilization | core 257.472 x 160.920 um, die 259.632 x 163.080 um (section RTL freeze) | the same outline | signoff goals check, scripts/check_floorplan.tcl |
-| size | about 52,000 placed cells (ceiling 104,000) | 79,689 synthesized, 93,803 on the final layout, 12,635 um2 of cells | 79,790 synthesized, 94,462 on the final layout, 12,740 um2 of cells | signoff size check, scripts/cell_count.tcl |
+| size | about 52,000 placed cells (ceiling 104,000) | 79,689 synthesized, 93,803 on the final layout, 12,635 um2 of cells | 80,242 synthesized, 95,492 on the final layout, 12,802 um2 of cells | signoff size check, scripts/cell_count.tcl |
 | pins | ingress west, egress east, clocks, resets, AHB north | as placed | as placed | scripts/check_floorplan.tcl |
 | signal layers | M1 to M7 | routed on M2 to M7; no router violation | routed on M2 to M7; no router violation | signoff routing check |
 | DRC and LVS | none | passed (DRC on the 89 of 442 windows that the check draws; LVS traces metal to cell pins, as the kit has no LVS deck) | passed, as for release 1.1 | signoff drc and lvs checks |
-| static IR drop | 3% per rail, 3 mW per macro | 2.00% on VDD, 1.56% on VSS | 1.36% on VDD, 1.54% on VSS | signoff ir check |
-| clock skew, core_clk at SS | at most 50 ps (project target) | missed: 85.5 ps | missed: 71.9 ps (gated registers 66.0 ps, ungated 33.5 ps); port-register skew 25.9 ps against 45.5 ps and clock slew at TT 28.8 ps against 60 ps (passed) | build/flow/reports/clock_final.txt, signoff clocks check |
-| power | none | 90.0 mW at TT on the sustained workload (runs/20-power-baseline.rst) | 65.94 mW at TT on the sustained workload | signoff power check |
+| static IR drop | 3% per rail, 3 mW per macro | 2.00% on VDD, 1.56% on VSS | 1.61% on VDD, 1.71% on VSS | signoff ir check |
+| clock skew, core_clk at SS | at most 50 ps (project target) | missed: 85.5 ps | missed: 71.6 ps (gated registers 71.6 ps, ungated 52.8 ps); port-register skew 26.5 ps against 45.5 ps and clock slew at TT 19.3 ps against 60 ps (passed) | build/flow/reports/clock_final.txt, signoff clocks check |
+| power | none | 90.0 mW at TT on the sustained workload (runs/20-power-baseline.rst) | 66.23 mW at TT on the sustained workload | signoff power check |
 | mutants | 85% of all and 70% of control mutants caught | 29 of 30 and 20 of 20; the survivor is proved equivalent (tests/mutants) | 29 of 30 and 20 of 20; the same survivor | signoff mutants check |
-| coverage | 90% of lines and branches | 99.8% and 98.7% | 99.5% and 98.5% | signoff coverage check |
-| scan | every flop but the reset synchronizer's on a chain | 16 chains of 331 to 654 flops, each shifted through | 16 chains of 331 to 658 flops, each shifted through | scripts/scan_shift.sh |
+| coverage | 90% of lines and branches | 99.8% and 98.7% | 99.5% and 98.7% | signoff coverage check |
+| scan | every flop but the reset synchronizer's on a chain | 16 chains of 331 to 654 flops, each shifted through | 16 chains of 331 to 660 flops, each shifted through | scripts/scan_shift.sh |
 | configuration handshake under a core reset | the interface's rules on resets and ERROR | two faults (doc/design_review.rst, H1 and H2) | mended; tests/config covers both | tests/config |
 
 The history of every run is in runs/README.rst.
 
 ## Sign-off status
 
-Main is not signed off. Its last finished layout, run 29 (commit 24aa515): `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty
-build folder on a fresh clone. Its whole sign-off run ended SIGNOFF PASS with 27 checks passed;
-lock had nothing to judge in that clone, which lay outside the project's working folder. A
-second whole `signoff run signoff/smu.toml -j 8 --record --out build/signoff/checkout` on the
-same build folder, in the project checkout at the same commit, ended SIGNOFF PASS with 28
-checks passed: lock, size, structure, design, bench, placement, crossings, grid, coverage,
-equiv, lvs, electrical, parasitics, slack, corners, rtl, power, mutants, exceptions, clocks,
-constrained, sdc, macros, gatesim, ir, drc, routing and goals; frozen, antenna (no antenna
-rules in the kit), rebuilt, levels, faults and record had nothing to judge; runs/signoff.csv
-holds that run's figures. The release bars (`make release`) were not run on it, and no release
-has been made from it.
+Main is not signed off.
 
-The own checks on the same layout pass but two: scan shift through all 16 chains, reset state,
-SLVT share, clock slew, floorplan, cell count, fanout, regions, the cloning report and the
-manifest pass; the lane stage check and the stage slack report fail on lane 0's spread (212.8 ps
-against 100 ps), a miss of the specification's balance target. Both stand in signoff/pending
-(keys lane-stages and stage-slack-report), so that layout is not signed off.
+Run 31 (commit 131d18a, main's RTL; runs/30-lane-balance.rst): `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from an empty build folder on a fresh clone beside the project's working
+folder, so that lock was judged. Its whole sign-off run ended SIGNOFF FAIL with 27 checks passed
+and one failed, slack: hold in shift mode from scan_en to the SE pins of 40 registers of the
+ingress dispatcher (`previous_key`, `pending_key_q`), -26.4 ps at SS, -27.9 ps at TT and -26.3
+ps at FF. Lock, size, structure, design, bench, placement, crossings, grid, coverage, equiv,
+lvs, electrical, parasitics, corners, rtl, power, mutants, exceptions, clocks, constrained, sdc,
+macros, gatesim, ir, drc, routing and goals passed; frozen, antenna (no antenna rules in the
+kit), rebuilt, levels, faults and record had nothing to judge. runs/signoff.csv holds its
+figures. The miss stands in signoff/pending (smu:slack), under which the same run would end
+SIGNOFF OPEN. Every own check passed on the same layout: the lane test, scan shift through all
+16 chains, reset state, SLVT share, clock slew, floorplan, lane stages (lane 0 69.4 ps, lane 1
+48.0 ps), cell count, fanout, regions, the stage slack report, the cloning report and the
+manifest.
+
+Main's commit fd56ed3 lets the port hold stage judge hold with scan_en free, which finds those
+endpoints (43 on run 31's ECO database) and buffers them. Run 32 ran it on run 31's build
+folder; its patch route kept two shorts through three routes, and the run was stopped without a
+final layout or a sign-off run.
+
+Run 29 (commit 24aa515, before the lane change; runs/29-main-layout.rst): its whole sign-off run
+ended SIGNOFF PASS, but the lane stage check and the stage slack report failed on lane 0's
+spread (212.8 ps against 100 ps).
 
 Release 1.1 (commit 2e5a235, run 20): the whole sign-off run and the release bars (with the
 checkout at commit 6238fad, which adds only the recorded figures) ended SIGNOFF PASS, with 28
@@ -170,46 +185,51 @@ the hand-off views and reports (section Hand-off), the integration notes, and re
 passing. Main is not signed off (section Sign-off status).
 
 Open:
-- Lane 0's stage spread on main's last finished layout (run 29) is 212.8 ps (230.7 ps after
-  placement) against the specification's 100 ps; the lane stage check and the stage slack report
-  fail on it and stand in signoff/pending, and main is not signed off. Lane 0's result also fed
-  the partial-round register through the same logic, which the repairs kept fast, so its stage 10
-  had 238.6 ps to spare at placement where stage 1 had 7.8 ps. Main's RTL now gives that path a
-  copy of its own (section Layouts); no layout of it has been read to its end.
-- Main's margins are thin: setup at SS +0.4 ps and hold at FF +5.0 ps (run 29). Any change
+- Main is not signed off: on run 31, the last finished layout, hold in shift mode misses by
+  27.9 ps at TT from scan_en to 40 SE pins of the ingress dispatcher (signoff/pending). Their
+  clock leaf arrives about 59 ps after the mean arrival that the scan_en budget is referenced to,
+  and the repair stage's hold repair left them (RSZ-0064). Main's port hold stage (commit
+  fd56ed3) buffers them, up to five buffers an endpoint, but in run 32 its patch route kept two
+  shorts (M2 and M3) between two of its hold buffer nets and two other nets through three
+  routes; the cause was not traced, and no layout of fd56ed3 has been read to its end.
+- Lane 0's stage balance is met on run 31 (69.4 ps; lane 1 48.0 ps), with lane 0's own copy for
+  its next-result output. On run 29, before that change, lane 0's spread was 212.8 ps.
+- Main's margins are thin: setup at SS +0.7 ps and hold at FF in func mode +4.1 ps (run 31). Any change
   before the ECO stage gives a new route, on which the same passes can end on either side of
   zero.
-- core_clk skew on the final layout is 71.9 ps on main (run 29) and 85.5 ps on release 1.1,
+- core_clk skew on the final layout is 71.6 ps on run 31 and 85.5 ps on release 1.1,
   against the 50 ps aimed at; the gated subtrees carry it. Two attempts are recorded: clock gate
   moves (runs/21-flow-trials.rst) and trimmed gate roots (runs/22-flow-trials.rst).
-- Against the aims set for release 1.2 (doc/release_notes.rst, Main since release 1.1), run 29
-  meets power (65.94 mW against 72.0), hold at FF (+5.0 ps against +5) and the worst slew at SS
-  (280 ps against 300), and misses setup at SS (+0.4 ps against +10), core_clk skew (71.9 ps
-  against 50) and the cell count and area (94,462 and 12,740 um2 against 93,803 and 12,635).
+- Against the aims set for release 1.2 (doc/release_notes.rst, Main since release 1.1), run 31
+  meets power (66.23 mW against 72.0), and misses hold at FF (+4.1 ps in func mode and -26.3 ps
+  in shift mode against +5), the worst slew at SS (304.1 ps against 300), setup at SS (+0.7 ps
+  against +10), core_clk skew (71.6 ps against 50) and the cell count and area (95,492 and
+  12,802 um2 against 93,803 and 12,635).
 - The ECO stage's timing drifts from a fresh reading of its database through its trial swaps
   (hold at FF +3.7 ps in its log, -5.83 ps fresh, in runs 26 to 29), so its later swap
   decisions rest on drifted figures; the port hold stage reads the result afresh, but the cause
   in the timer was not found. `path_cell` (flow/clock_patch.tcl) returns an instance for a
   top-level port too; the port hold stage does not use it for that, and where the repair stage's
   pick and the ECO's clock rounds meet a port start was not checked.
-- The port hold stage's patch route stops once at DRT-1231 (no access point) on
-  `u_linear_layer.held_x[365]/SE` and routes again with that net's wires taken off (runs 27 and
-  29).
-- A layout from an empty build folder and its sign-off took 4 h 21 min on run 29's machine and
-  about 7 h 30 min on run 28's.
+- The port hold stage's patch route stops at DRT-1231 (no access point) on a pin of a net that
+  it did not touch (`u_linear_layer.held_x[365]/SE` in runs 27 and 29,
+  `u_linear_layer.third_rows[392]/SE` in run 32) and routes again with that net's wires taken
+  off.
+- A layout from an empty build folder and its sign-off took 3 h 13 min in run 31, 4 h 21 min on
+  run 29's machine and about 7 h 30 min on run 28's.
 - A 20% slew margin in the global-route stage's repair stays until a run isolates its effect
   (runs/14-release.rst).
 - The logic-depth changes of run 08 rest on simulation (unit tests, the bench, mutants and the
   bench on the synthesized netlist); no equivalence proof between the old and the new RTL was run.
-- The design has 94,462 cells on main's final layout against a plan of about 52,000. Two lanes
+- The design has 95,492 cells on run 31's final layout against a plan of about 52,000. Two lanes
   are the fewest that meet the throughput (one lane gives 180 cycles per compression in
   tests/perm), so LANES stays at 2. The linear layer is the largest unit.
 - The four-state reset simulation runs on a flat Verilog copy elaborated by Yosys, because Icarus
   cannot read some of the RTL's SystemVerilog forms.
 - The SRAM timing rests on typical-only views with a 10% derate, and the GDS holds the SRAMs as
   empty cells.
-- The equiv check passes on main's layout, but 12 of its 32,740 compare points (bits of the
-  lanes' fold registers) rest on 20,000 random cycles rather than a proof (run 29).
+- The rtl check passes on run 31, but 12 of its 10,366 registers' next states rest on 64 random
+  runs of 20,000 cycles rather than a proof (run 31).
 - The drc check judges the 89 of the die's 442 windows that it draws; the other windows were not
   run.
 
@@ -229,8 +249,8 @@ fanout in the lanes, the linear layer, the round sequencer and the stall path
 (scripts/cloning_report.sh). Its last step writes build/manifest.sha1 over the views, both
 reports, the final clock report and the sign-off report. In run 20 both reports passed (spread
 51.9 and 84.6 ps, largest fanout 32) and all views were written; run 20's checksums are in
-doc/release_notes.rst. In run 29 all views were written, the cloning report passed (largest
-fanout 32) and the stage slack report failed on lane 0's spread (212.8 ps). `make unit-picture DB=... PNG=...` draws a layout with the cells coloured
+doc/release_notes.rst. In run 31 all views were written and both reports passed (spread 69.4
+and 48.0 ps, largest fanout 32). `make unit-picture DB=... PNG=...` draws a layout with the cells coloured
 by unit (runs/20-final-units.png).
 
 ## Required tools
@@ -266,10 +286,11 @@ reports on the final layout and the manifest. It takes hours and runs outside CI
 3 hours 24 minutes on THREADS=8: 43 minutes from synthesis to the tree's repair, 33 minutes of
 global routing with its repairs, 77 minutes of detailed routing (85 minutes at a peak of 35 GB
 in run 14), 8 minutes of ECO, then fill, GDS and views, 30 minutes of sign-off and 9 minutes of
-own checks and reports. Run 29 (main, with the port hold stage) took 4 hours 21 minutes: 53
-minutes from synthesis to the tree's repair, 47 minutes of global routing, 67 minutes of detailed
-routing, 5 minutes of ECO, 52 minutes of the port hold stage, then fill, GDS and views, 26
-minutes of sign-off and the own checks. `make signoff
+own checks and reports. Run 31 (main's RTL) took 3 hours 13 minutes: 48 minutes from synthesis
+to the tree's repair, 35 minutes of global routing, 65 minutes of detailed routing, 4 minutes of
+ECO, 2 minutes of the port hold stage (no patch), then fill, GDS and views, 24 minutes of
+sign-off and 8 minutes of own checks and reports. A port hold patch adds a route of the changed
+nets: 52 minutes in run 29, and about 25 minutes a route in run 32. `make signoff
 SIGNOFF_ARGS=--record` writes the sign-off figures to runs/signoff.csv; `make release` then
 applies the release bars to the same files in a run of its own, since signoff refuses the two
 flags together. `make own-checks DB=build/flow/3_4_place.odb` runs the own checks on an earlier
