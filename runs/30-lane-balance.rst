@@ -114,7 +114,9 @@ FF) and setup (+0.7 ps at SS). Every own check and both reports passed; the stag
 gave lane 0 69.4 ps (stage 1 at 5.8 ps to spare, stage 10 at 75.2) and lane 1 48.0 ps on the
 final layout, and 75.6 and 41.9 ps after placement. The layout picture that the final stage drew
 is runs/31-layout.png, the stage slack report is runs/31-stage-slack.txt, and runs/signoff.csv
-holds the sign-off run's figures.
+holds the sign-off run's figures. A second whole sign-off run on the same layout, in the clone
+at commit 20e319b with the smu:slack row in signoff/pending (``signoff run signoff/smu.toml -j 8
+--out build/signoff/open``), ended SIGNOFF OPEN with 28 checks passed and slack open.
 
 The port hold stage judged hold in func mode, where scan_en is held at 0 and its paths are not
 timed, so it saw none of the 40. Commit fd56ed3 has the stage judge hold with scan_en free, as

@@ -132,8 +132,8 @@ ps at FF. Lock, size, structure, design, bench, placement, crossings, grid, cove
 lvs, electrical, parasitics, corners, rtl, power, mutants, exceptions, clocks, constrained, sdc,
 macros, gatesim, ir, drc, routing and goals passed; frozen, antenna (no antenna rules in the
 kit), rebuilt, levels, faults and record had nothing to judge. runs/signoff.csv holds its
-figures. The miss stands in signoff/pending (smu:slack), under which the same run would end
-SIGNOFF OPEN. Every own check passed on the same layout: the lane test, scan shift through all
+figures. The miss stands in signoff/pending (smu:slack); a second whole sign-off run on the
+same layout with that row, at commit 20e319b, ended SIGNOFF OPEN with 28 checks passed. Every own check passed on the same layout: the lane test, scan shift through all
 16 chains, reset state, SLVT share, clock slew, floorplan, lane stages (lane 0 69.4 ps, lane 1
 48.0 ps), cell count, fanout, regions, the stage slack report, the cloning report and the
 manifest.
